@@ -1,0 +1,146 @@
+gimli-lpm design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it and who worked concrete cases through it. A
+second reading of the plan added S1 to S4. Each row below gives the failing
+case, its severity, the fix that the design carries, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=...``) and run in
+every CI landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The walker's root gate is closed when a lookup arrives after an idle
+       period. If the enable is set by the arriving request, the gate first
+       passes the edge after the capture and the request is lost, and a drain
+       term that clears on an empty pipeline closes the gate before the
+       request is in.
+     - high
+     - Input registers, credit logic, synchronizers and the enable register
+       are on the ungated branch. The enable holds while any input valid,
+       queued or in-flight lookup is present, and the wake, registered two
+       cycles ahead of the request, holds it open.
+     - ``test=idle_gaps``: single lookups to every walker after gaps of 1 to
+       40 cycles, each against the latency bound.
+   * - R2
+     - The gate enable had no term for a table write, the credit grant after
+       reset or scan shift: a ring load into idle walkers never reaches the
+       SRAMs, an idle walker never grants credits after a core reset, and
+       gated flops do not shift.
+     - high
+     - The enable includes a pending write and the grant window, and the
+       gate's test enable is ``scan_en``.
+     - ``test=idle_load`` (load into idle walkers, core reset while idle and
+       a lookup after it). The scan flush through every chain comes with chain
+       stitching.
+   * - R3
+     - A core reset alone could lose a table write that the station had
+       already freed, and a frame arriving during a core reset could change the
+       held word under a pending request.
+     - high
+     - The acknowledge rises only after the word is written, the held word
+       is loaded only while the core reports ready, and a frame that finds the
+       station busy or its core in reset is passed on as not taken.
+     - ``test=core_reset``: resets at offsets 0 to 25 cycles after a write is
+       taken, and frames sent during the reset and sent again.
+   * - R4
+     - A core reset cleared the hash seed, sending three quarters of lookups
+       to walkers that do not hold their subtrees.
+     - high
+     - The seed has no reset. A seed change needs stopped traffic and a table
+       reload (interface document, hash seed).
+     - ``test=core_reset`` with a non-default seed and a lookup in the first
+       cycle after the reset.
+   * - R5
+     - The root encoding allowed only 128 subtrees, and default-only /8s all
+       hashed to one owner (about 47% backpressure at three lookups per
+       cycle).
+     - high
+     - All eight root bits are hashed, level 1 is indexed by ``root[6:0]``,
+       the hash separates ``r`` and ``r ^ 8'h80``, and default-only /8s share
+       four empty roots spread over the owners.
+     - ``test=full256`` (256 populated /8s), ``test=uniform3`` on a table with
+       default-only /8s, and the model's self-test.
+   * - R6
+     - Gating a station or reorder slot by its own valid either captures a
+       transfer on every later edge or never clocks an empty slot.
+     - high
+     - Stations and reorder buffers have no clock gates. Only the walker's
+       root gate exists.
+     - ``test=idle_gaps`` (isolated lookups through every station) and the
+       mutant runs.
+   * - R7
+     - The stock SRAM models OR each write into the old word, so a rewritten
+       next hop reads back wrong and unwritten bits read X.
+     - high
+     - The project's own models of all three SRAMs overwrite the word and
+       give X on a read while disabled.
+     - ``test=rewrite`` (a next hop rewritten from 5 to 2 and a first-stride
+       default rewritten, both checked).
+   * - R8
+     - A 40 um dispatch strip cannot hold reorder buffers of 48 slots at 54%.
+     - high
+     - ``ROB_DEPTH`` of 32 from the 28-cycle round trip, and the dispatch
+       width derived from the first synthesis.
+     - The first synthesis and the placed utilization of ``dispatch``
+       (runs table), and ``test=workload`` and ``test=uniform3`` at depth 32.
+   * - R9
+     - The top's share of the static drop was too small for a mesh fed at
+       one point per bump.
+     - high
+     - 2.5% for the top and 0.5% for each partition, with the top fed along
+       the M9 straps under each pad.
+     - The sign-off drop check at every level and the project's sum of the
+       top's and each partition's drop against 3%.
+   * - R10
+     - A clock-gate enable register ahead of the root gate clocks 180 to 290
+       ps before the leaves, against 30 ps allowed at port registers.
+     - high
+     - Every register on a port path, the enable register included, is a
+       balanced leaf of the tree.
+     - The sign-off clock check (port skew) of ``walker`` at every corner.
+   * - S1
+     - An asynchronous reset assertion reaches synchronous logic at any point
+       in the cycle: a table write's address register can clear before the
+       edge and its write enable after it, overwriting word 0 of an SRAM that
+       must survive the reset.
+     - high
+     - Each reset synchronizer is followed by two plain flops, and only their
+       output is distributed, so assertion is synchronous and timed.
+     - Structure of ``reset_sync`` and the sign-off crossing check (the raw
+       reset reaches only the synchronizers' first stages).
+   * - S2
+     - A walker that leaves reset before the top's credit station or its lane
+       sends its first credits into a register still in reset, and they are
+       lost for good.
+     - high
+     - Each walker grants its credits 16 cycles after its reset ends, and the
+       wire delay of ``rst_n`` to every synchronizer is bounded to one cycle.
+     - ``test=core_reset`` and ``test=idle_load`` (every pipe reaches full
+       credit after a reset), and the ``rst_n`` bound in the constraints.
+   * - S3
+     - A ring station that leaves reset inside a frame reads a data byte as
+       the header and can write an arbitrary word.
+     - high
+     - A frame is one unbroken run of ``valid`` with an idle cycle between
+       frames, and a station ignores input after its reset until it has seen
+       ``valid`` low.
+     - ``test=ring_reset``: a reset inside a frame whose remaining bytes look
+       like a header, and a frame in the first cycle after the reset.
+   * - S4
+     - The planned owner override bypasses the hash, so a moved subtree can
+       land on a level-1 word that another root uses in the target walker.
+     - high
+     - A moved subtree takes a root number whose low seven bits are free in
+       the target owner (specification, owner override). The table builder
+       applies the rule.
+     - The model's self-test (roots 0x05 and 0x85). The hot-subtree test
+       comes with the change itself.

@@ -1,0 +1,15 @@
+include = ["signoff/walker.limits.toml", "signoff/walker.timing.toml"]
+design = "designs/walker.json"
+
+[files]
+synth = "build/walker/synth.v"
+odb = "build/walker/final.odb"
+gds = "build/walker/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]

@@ -1,0 +1,34 @@
+// Behavioural model of fakeram7_256x32 with overwrite semantics. A write replaces
+// the word, a read while disabled gives X, and an unknown address or write
+// enable while enabled makes the whole array unknown.
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [31:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [31:0] mem [0:255];
+  integer i;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ((^addr_in === 1'bx) || (we_in !== 1'b0 && we_in !== 1'b1)) begin
+        for (i = 0; i < 256; i = i + 1) begin
+          mem[i] <= {32{1'bx}};
+        end
+        rd_out <= {32{1'bx}};
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
