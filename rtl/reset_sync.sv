@@ -3,10 +3,13 @@
 // level that do. The two plain flops behind them make assertion reach the
 // logic on a clock edge too, so a reset that falls just before an edge can
 // never reach part of a register group before the edge and the rest after it.
+// reset_next is the same reset one edge earlier, for a registered ready output
+// that must be low in the first cycle of reset.
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic [1:0] meta_n;
@@ -25,5 +28,6 @@ module reset_sync (
   end
 
   assign reset = !stage_n[1];
+  assign reset_next = !stage_n[0];
 
 endmodule

@@ -41,13 +41,15 @@ module walker
   reset_sync core_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
-    .reset(reset)
+    .reset(reset),
+    .reset_next()
   );
 
   reset_sync ring_reset_sync (
     .clk(ring_clk),
     .reset_n(ring_rst_n),
-    .reset(ring_reset)
+    .reset(ring_reset),
+    .reset_next()
   );
 
   // ring station and table port

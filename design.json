@@ -1,0 +1,101 @@
+{
+  "top": "gimli_lpm",
+  "files": [
+    "rtl/gimli_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/dispatch.sv",
+    "rtl/dispatch_lane.sv",
+    "rtl/dispatch_reorder_buffer.sv",
+    "rtl/gimli_lpm.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_control.sv",
+    "rtl/ring_station.sv",
+    "rtl/spine_credit_station.sv",
+    "rtl/spine_request_station.sv",
+    "rtl/spine_response_station.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/table_port.sv",
+    "rtl/walker.sv",
+    "rtl/walker_arbiter.sv",
+    "rtl/walker_clock_enable.sv",
+    "rtl/walker_credit.sv",
+    "rtl/walker_level.sv",
+    "rtl/walker_popcount.sv",
+    "rtl/walker_queue.sv",
+    "rtl/walker_result.sv",
+    "rtl/walker_write.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gimli_lpm_tb",
+    "files": [
+      "tb/gimli_lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=uniform3",
+      "+test=backpressure",
+      "+test=rewrite",
+      "+test=idle_gaps",
+      "+test=idle_load",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=full256",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gimli_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gimli_lpm/setup.tcl",
+    "sdc": [
+      "constraints/gimli_lpm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
