@@ -1,7 +1,7 @@
 package gimli_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
   localparam int ROB_DEPTH = 32;
   localparam int GRANT_DELAY = 16;
 
