@@ -79,6 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "model/gimli_model.py",
   "macros": [
+    "walker",
+    "dispatch",
     "fakeram7_256x32",
     "fakeram7_128x64",
     "fakeram_256x64"

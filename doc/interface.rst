@@ -68,11 +68,13 @@ Rules that verification relies on:
 * ``pipeN_rsp_valid`` stays high, with nexthop and tag unchanged, until the
   result is taken. ``pipeN_rsp_ready`` may be low for any number of cycles.
   The pipe then stops taking requests once its 32 reorder slots are used.
-* Without contention (the other pipes idle and the response port ready), a
-  result is presented 28 cycles after its request was accepted. The bound,
-  with any traffic on the other pipes and the response port ready, is 34
-  cycles, counted from the accepting edge to the first edge at which the
-  result's ``pipeN_rsp_valid`` is sampled high.
+* Without contention, a result is presented 28 cycles after its request was
+  accepted, and the limit is 34 cycles, counted from the accepting edge to the
+  first edge at which the result's ``pipeN_rsp_valid`` is sampled high. A
+  lookup meets no contention when its walker has no other request queued or
+  arriving ahead of it and the pipe's earlier results have been taken. Under
+  contention a lookup also waits one cycle in its walker's queue for each
+  request issued there ahead of it.
 * With four pipes offering one lookup per cycle each, spread evenly over the
   four owners (see the hash below), every pipe sustains one lookup per cycle.
 

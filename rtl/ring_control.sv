@@ -29,15 +29,16 @@ module ring_control (
   // pad registers
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      in_valid <= 1'b0;
       ring_out_valid <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
       ring_out_valid <= return_valid;
     end
   end
 
+  // The input register follows the pad through a ring reset, so that the
+  // framing below arms on a real idle cycle and not on a cleared register.
   always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
     in_data <= ring_in_data;
     ring_out_data <= return_data;
   end
