@@ -85,14 +85,14 @@ the default next hop of the first-stride entry at ``dest[31:24]``.
 Ring ports
 ----------
 
-============================ ===== ============================================
-Port                         Dir   Function
-============================ ===== ============================================
-``ring_in_valid``            in    A frame byte is present. Sampled on ``ring_clk``.
-``ring_in_data``             in    ``[7:0]`` Frame byte.
-``ring_out_valid``           out   A frame byte leaves the engine. Registered.
-``ring_out_data``            out   ``[7:0]`` Frame byte. Registered.
-============================ ===== ============================================
+==================== ===== ==================================================
+Port                 Dir   Function
+==================== ===== ==================================================
+``ring_in_valid``    in    A frame byte is present. Sampled on ``ring_clk``.
+``ring_in_data``     in    ``[7:0]`` Frame byte.
+``ring_out_valid``   out   A frame byte leaves the engine. Registered.
+``ring_out_data``    out   ``[7:0]`` Frame byte. Registered.
+==================== ===== ==================================================
 
 The ring is a daisy chain of stations, each of which registers every byte
 once. The order is: the top's ring control (hop 0), ``dispatch`` (hop 1),
@@ -172,13 +172,13 @@ register's value. It has no reset.
 
 First-stride entry, 32 bits, at address ``dest[31:24]``:
 
-========== ==================================================================
-Bits       Field
-========== ==================================================================
-``[7:0]``  Root: the subtree that holds the prefixes longer than /8.
-``[23:8]`` Default next hop, for /8 and shorter.
+=========== =================================================================
+Bits        Field
+=========== =================================================================
+``[7:0]``   Root: the subtree that holds the prefixes longer than /8.
+``[23:8]``  Default next hop, for /8 and shorter.
 ``[31:24]`` Spare. Write zero. The frozen design never reads them.
-========== ==================================================================
+=========== =================================================================
 
 Hash seed, 16 bits. The owner walker of root ``r`` is::
 
@@ -278,44 +278,44 @@ bits.
 
 ``dispatch``:
 
-============================ ===== ===========================================================
-Port                         Dir   Function
-============================ ===== ===========================================================
-``pipeN_*``                  both  The four pipe ports, as above.
-``lane_req_valid[3:0]``      out   A request leaves lane *k* this cycle.
-``lane_req_owner[7:0]``      out   Owner walker, two bits per lane.
-``lane_req_dest[95:0]``      out   ``dest[23:0]``, 24 bits per lane.
-``lane_req_root[27:0]``      out   ``root[6:0]``, 7 bits per lane.
-``lane_req_default[63:0]``   out   Default next hop, 16 bits per lane.
-``lane_req_slot[19:0]``      out   Reorder slot, 5 bits per lane.
-``lane_credit[15:0]``        in    One credit returned, bit ``4*w + k`` from walker *w* to lane *k*.
-``wlk_rsp_valid[3:0]``       in    An answer from walker *w*.
-``wlk_rsp_source[7:0]``      in    Its pipe, two bits per walker.
-``wlk_rsp_slot[19:0]``       in    Its reorder slot, 5 bits per walker.
-``wlk_rsp_nexthop[63:0]``    in    Its next hop, 16 bits per walker.
-``ring_in_*``, ``ring_out_*`` both The ring, as at the top.
-``scan_*``, clocks, resets   in    As at the top.
-============================ ===== ===========================================================
+============================= ===== =================================================================
+Port                          Dir   Function
+============================= ===== =================================================================
+``pipeN_*``                   both  The four pipe ports, as above.
+``lane_req_valid[3:0]``       out   A request leaves lane *k* this cycle.
+``lane_req_owner[7:0]``       out   Owner walker, two bits per lane.
+``lane_req_dest[95:0]``       out   ``dest[23:0]``, 24 bits per lane.
+``lane_req_root[27:0]``       out   ``root[6:0]``, 7 bits per lane.
+``lane_req_default[63:0]``    out   Default next hop, 16 bits per lane.
+``lane_req_slot[19:0]``       out   Reorder slot, 5 bits per lane.
+``lane_credit[15:0]``         in    One credit returned, bit ``4*w + k`` from walker *w* to lane *k*.
+``wlk_rsp_valid[3:0]``        in    An answer from walker *w*.
+``wlk_rsp_source[7:0]``       in    Its pipe, two bits per walker.
+``wlk_rsp_slot[19:0]``        in    Its reorder slot, 5 bits per walker.
+``wlk_rsp_nexthop[63:0]``     in    Its next hop, 16 bits per walker.
+``ring_in_*``, ``ring_out_*`` both  The ring, as at the top.
+``scan_*``, clocks, resets    in    As at the top.
+============================= ===== =================================================================
 
 ``walker``:
 
-============================ ===== ===========================================================
-Port                         Dir   Function
-============================ ===== ===========================================================
-``req_valid[3:0]``           in    A request from source (lane) *k*.
-``req_dest[95:0]``           in    ``dest[23:0]``, 24 bits per source.
-``req_root[27:0]``           in    ``root[6:0]``, 7 bits per source.
-``req_default[63:0]``        in    Default next hop, 16 bits per source.
-``req_slot[19:0]``           in    Reorder slot, 5 bits per source.
-``req_credit[3:0]``          out   One credit returned to source *k*. Registered.
-``req_wake``                 in    A request for this walker left a lane this cycle.
-``rsp_valid``                out   An answer. Registered.
-``rsp_source[1:0]``          out   Its source.
-``rsp_slot[4:0]``            out   Its reorder slot.
-``rsp_nexthop[15:0]``        out   Its next hop.
-``ring_in_*``, ``ring_out_*`` both The ring.
-``scan_*``, clocks, resets   in    As at the top.
-============================ ===== ===========================================================
+============================= ===== =================================================
+Port                          Dir   Function
+============================= ===== =================================================
+``req_valid[3:0]``            in    A request from source (lane) *k*.
+``req_dest[95:0]``            in    ``dest[23:0]``, 24 bits per source.
+``req_root[27:0]``            in    ``root[6:0]``, 7 bits per source.
+``req_default[63:0]``         in    Default next hop, 16 bits per source.
+``req_slot[19:0]``            in    Reorder slot, 5 bits per source.
+``req_credit[3:0]``           out   One credit returned to source *k*. Registered.
+``req_wake``                  in    A request for this walker left a lane this cycle.
+``rsp_valid``                 out   An answer. Registered.
+``rsp_source[1:0]``           out   Its source.
+``rsp_slot[4:0]``             out   Its reorder slot.
+``rsp_nexthop[15:0]``         out   Its next hop.
+``ring_in_*``, ``ring_out_*`` both  The ring.
+``scan_*``, clocks, resets    in    As at the top.
+============================= ===== =================================================
 
 Each walker grants ``QUEUE_DEPTH`` credits to each source, one per cycle, 16
 cycles after its own core reset has ended, and returns one each time a request

@@ -263,24 +263,54 @@ the M9 straps under each bump pad.
 Sizes
 -----
 
-=========== ========= ========================================================== ======
-Level       Instances Contents                                                   SRAMs
-=========== ========= ========================================================== ======
-``walker``  4         ring station, source queues, arbiter, walk pipeline,        7
-                      result stage, root clock gate
-``dispatch`` 1        four lanes, four reorder buffers, ring station, seed        4
-``gimli_lpm`` 1       request, response and credit stations, ring control,        0
-                      reset synchronizers
-=========== ========= ========================================================== ======
+============= ========= ==================================================== =====
+Level         Instances Contents                                             SRAMs
+============= ========= ==================================================== =====
+``walker``    4         ring station, source queues, arbiter, walk pipeline, 7
+                        result stage, root clock gate
+``dispatch``  1         four lanes, four reorder buffers, ring station, seed 4
+``gimli_lpm`` 1         request, response and credit stations, ring          0
+                        control, reset synchronizers
+============= ========= ==================================================== =====
 
 The planned sizes are about 20,000 cells for ``walker``, 19,000 for
 ``dispatch`` and 9,000 for the top, about 108,000 in all with 32 SRAMs. The
 walker's queue depth per source, ``QUEUE_DEPTH`` (4 to 16, planned 8), moves
 the size most. A queued request is 52 bits (24 destination bits, the 7-bit
-root index, the 16-bit default and the 5-bit slot), so the four queues hold
-1,664 bits at depth 8. The reorder buffers hold 4 x 32 x 24 = 3,072 bits
-(next hop and tag) in flops with four write ports, which is most of
-``dispatch``.
+root index, the 16-bit default and the 5-bit slot), so each step of depth adds
+208 bits of queue in each walker.
+
+The first synthesis (ASAP7 at SS, hierarchy kept, before scan) gave these
+counts, and ``QUEUE_DEPTH`` was set from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Note
+   * - ``walker``
+     - 20,000
+     - 19,732 at depth 12
+     - 14,841 at depth 8 and 21,388 at depth 13, so depth 12 comes nearest
+   * - ``dispatch``
+     - 19,000
+     - 31,596
+     - The four reorder buffers are 79% of it
+   * - ``gimli_lpm``
+     - 9,000
+     - 1,913
+     - Stations and ring control only
+
+``dispatch`` is larger than planned because each reorder buffer holds 32
+slots of 24 bits in flops with four write ports and a 32-way read select, about
+5,200 cells each. The top is smaller because the request crossbar is no more
+than a valid decode: each walker has an input for every source, so the top
+needs no multiplexers, only one register stage for requests, answers and
+credits. Neither level has a parameter that would bring it to its planned size,
+and no logic is added to reach one. With the walker at depth 12 the engine is
+about 4 x 19,700 + 31,600 + 1,900 = 112,400 cells before scan.
 
 Power
 -----

@@ -1,0 +1,312 @@
+gimli-lpm port budgets
+======================
+
+Each hardened partition is closed on its own, against input and output
+delays on its ports. Those delays stand for the part of a flat path that lies
+outside the partition: the register at the other end, the top's logic and
+the wire across the spine. This document derives every partition budget from
+its flat path and gives the top's budgets, which are the specification's.
+The SDCs in ``constraints/`` carry the same numbers, each with a comment
+naming its path.
+
+The figures below are estimates from the first synthesis and from the
+floorplan's distances. They are replaced by the top's placed timing once the
+top has been placed with the partitions' views.
+
+How a budget is set
+-------------------
+
+All delays count from the mean clock arrival at the registers, as the sign-off
+tool measures port budgets (``at_mean_arrival`` in the SDCs). A core cycle
+leaves 915 ps once the 28 ps of setup uncertainty are taken off the 943 ps
+period, and a ring cycle leaves 3,972 ps.
+
+A flat path is cut into parts at the partition pins. For each part we
+estimate its delay at the slow corner with the 5% late derate. What is left
+of the cycle after all parts is the slack, and each part gets an equal share
+of it. A path with one partition pin has two parts (partition and outside)
+and each gets half. A path that crosses two partition pins through the top
+has three parts and each gets a third: the wake, and the ring and scan hops
+from one partition to the next. The input delay on a pin is then the
+arrival there (the parts before it plus their shares), and the output delay
+is what remains of the cycle after that arrival.
+
+For hold, the two sides meet at 20 ps after the mean clock arrival on every
+spine, ring and scan pin. A partition keeps its outputs stable until then
+(output delay ``-min -20``) and may rely on its inputs being stable until
+then (input delay ``-min 20``). The 20 ps is the clock-to-output of the
+fastest flop at the fast corner (22 ps for an SLVT ``SDFHx1``, less 5%), so
+a registered output meets it without delay cells, and the top adds hold
+delay on its own side where one of its registers clocks early. The pipe ports
+of dispatch meet at the clock arrival itself, which is the specification's
+hold budget for the top's pipe ports.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Item
+     - Delay
+     - Basis
+   * - Flop clock to output (far end)
+     - 55 ps
+     - LVT ``SDFHx1`` at SS with a light load, 52 ps, plus 5%
+   * - Flop setup (far end)
+     - 40 ps
+     - LVT ``SDFHx1`` at SS with a wire's slew at D
+   * - Buffered wire
+     - 0.68 ps/um
+     - ``BUFx6f`` every 100 um on the platform's average signal RC (0.65 ps/um), plus 5%
+   * - Top port buffer
+     - 35 ps
+     - ``BUFx4`` and its first 20 um
+   * - Clock offset between levels
+     - 30 ps
+     - the port-skew limit, taken at the register at the other end
+   * - Partition part
+     - per port
+     - the partition's first synthesis at SS with the derates and no wires, plus the wire from pin to register
+
+The wire lengths come from the floorplan. A request or an answer crosses at
+most 350 um between the dispatch pins and the far walker's pins, and each
+hop between a station and a partition is taken at that full length, so the
+budgets hold wherever the top places its stations on the spine. Ring and
+scan hops are taken at 400 um, which covers the diagonal between the walker
+rows. Inside a partition we allow 50 um from a walker pin to its port
+registers, 170 um for the walker's result registers at the east end, 100 um
+inside dispatch from a lane or reorder buffer to the spine-side pins, and
+20 um from a pipe pin to its lane.
+
+The top's owner decode for the wake is taken as three gate levels and one
+buffer level on the lane valid (105 ps), and the station's payload enable as
+one buffer level and a multiplexer (52 ps).
+
+Walker
+------
+
+Edges count from the edge that accepts a lookup, as in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 8 12
+
+   * - Ports
+     - Flat path
+     - Parts (ps)
+     - Slack
+     - Budget (ps)
+   * - ``req_*``
+     - top request station (edge 3) to walker input register (edge 4)
+     - outside 323 (55+238+30), walker 80 (46+34)
+     - 512
+     - in 580, min 20
+   * - ``req_wake``
+     - dispatch lane output register (edge 2), top owner decode, walker wake register (edge 3)
+     - dispatch 356 (288+68), top 373 (105+238+30), walker 80 (46+34)
+     - 106
+     - in 800, min 20
+   * - ``req_credit``
+     - walker credit register to top credit station
+     - walker 123 (89+34), outside 308 (238+40+30)
+     - 484
+     - out 550, min -20
+   * - ``rsp_*``
+     - walker output register (edge 25) to top response station (edge 26)
+     - walker 218 (102+116), outside 360 (238+52+40+30)
+     - 337
+     - out 530, min -20
+   * - ``ring_in_*``
+     - previous station's output register to this station (``ring_clk``)
+     - upstream 157 (dispatch, 89+68), top 302 (272+30), walker 229 (195+34)
+     - 3284
+     - in 2650, min 20
+   * - ``ring_out_*``
+     - this station's output register to the next walker
+     - walker 123 (89+34), top 302, next walker 229
+     - 3318
+     - out 2745, min -20
+   * - ``scan_in``
+     - last flop of a chain in the previous partition to the first flop here
+     - upstream 206 (55+116+35), top 302, here 191 (35+116+40)
+     - 216
+     - in 655, min 20
+   * - ``scan_out``
+     - last flop here to the first flop of the next partition
+     - as for ``scan_in``
+     - 216
+     - out 635, min -20
+
+Dispatch
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 30 8 12
+
+   * - Ports
+     - Flat path
+     - Parts (ps)
+     - Slack
+     - Budget (ps)
+   * - ``pipeN_req_valid``
+     - pipe (425 ps), top port buffer, lane ready and occupancy registers (edge 0)
+     - outside 504 (425+35+14+30), dispatch 426 (412+14)
+     - -15
+     - in 495, min 0
+   * - ``pipeN_req_dest``, ``pipeN_req_tag``
+     - pipe, top port buffer, lane input register and reorder tags (edge 0)
+     - outside 504, dispatch 131 (117+14)
+     - 280
+     - in 645, min 0
+   * - ``pipeN_rsp_ready``
+     - pipe, top port buffer, reorder buffer output queue
+     - outside 504, dispatch 300 (286+14)
+     - 111
+     - in 560, min 0
+   * - ``pipeN_req_ready``, ``pipeN_rsp_*``
+     - ready and result registers, top port buffer, pipe (425 ps)
+     - dispatch 179 (165+14), outside 504 (35+14+425+30)
+     - 232
+     - out 620, min 0
+   * - ``lane_req_valid``, ``lane_req_owner``
+     - the wake path, as for the walker's ``req_wake``
+     - dispatch 356, top 373, walker 80
+     - 106
+     - out 525, min -20
+   * - ``lane_req_dest``, ``_root``, ``_default``, ``_slot``
+     - lane output register (edge 2) to top request station (edge 3)
+     - dispatch 190 (122+68), outside 334 (238+26+40+30)
+     - 391
+     - out 530, min -20
+   * - ``lane_credit``
+     - top credit station to the lanes' credit counters
+     - outside 323 (55+238+30), dispatch 306 (238+68)
+     - 286
+     - in 465, min 20
+   * - ``wlk_rsp_valid``, ``_source``, ``_slot``
+     - top response station (edge 26) to the reorder buffers (edge 27), through slot decode and bypass
+     - outside 323, dispatch 400 (332+68)
+     - 192
+     - in 420, min 20
+   * - ``wlk_rsp_nexthop``
+     - top response station to the reorder buffer slots
+     - outside 323, dispatch 280 (212+68)
+     - 312
+     - in 480, min 20
+   * - ``ring_in_*``
+     - ring control's station register to this station (``ring_clk``)
+     - outside 357 (55+272+30), dispatch 235 (167+68)
+     - 3380
+     - in 2045, min 20
+   * - ``ring_out_*``
+     - this station's output register to walker 0
+     - dispatch 157 (89+68), top 302, walker 229
+     - 3284
+     - out 2720, min -20
+   * - ``scan_in``, ``scan_out``
+     - as for the walker
+     - as for the walker
+     - 216
+     - in 655, out 635
+
+``lane_req_valid`` and ``lane_req_owner`` also reach the request station,
+whose path leaves them an output delay of 473 ps. The wake path is the longer
+of the two, so it sets their budget, and the owner bits take the valid's
+figure although their own register is faster.
+
+Scan chains 0 to 6 are timed on ``clk`` and chain 7 on ``ring_clk`` with the
+same figures, which are easy at 4 ns and at the 10 ns of shift. The scan
+input of a scan flop keeps its setup check in the functional mode, so the
+scan budgets must also hold at 943 ps.
+
+gimli_lpm
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 16 26
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Basis
+   * - ``pipe*``
+     - ``clk``
+     - 425, min 0
+     - 425, min 0
+     - specification
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1600, min 0
+     - 1600, min 0
+     - specification
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, chain 7 on ``ring_clk``
+     - 300, min 0
+     - 300, min 0
+     - chains through dispatch and walker 3 at 943 ps
+
+Every input of the top is driven by ``BUFx4_ASAP7_75t_R`` and every output
+carries 4 fF, as the specification gives for the pipe and ring ports. The
+partitions' inputs are driven by the same cell, standing for the top's
+repeaters and station flops, and their outputs carry 10 fF (50 um of wire to
+the top's first repeater and a ``BUFx6f`` input).
+
+The top's scan budget follows from the chains at 943 ps. A tester input at
+300 ps, the top port buffer and 400 um reach the dispatch scan inputs at
+607 ps, within their 655 ps. Walker 3 hands its scan outputs over at 280 ps,
+and with 400 um and the port buffer the top's scan outputs leave at 587 ps,
+so the tester's 300 ps still fits in the 915 ps.
+
+The budgets agree at every handover. On the ring, dispatch and a walker hand
+over by 1,252 ps and 1,227 ps, and 302 ps later their bytes reach the next
+walker, which expects them by 2,650 ps. Ring control's register reaches the
+dispatch input at 357 ps against 2,045 ps, and walker 3's output reaches ring
+control by 1,569 ps with its setup. On the wake path, dispatch hands over by
+390 ps and the walker expects the wake by 800 ps, which leaves the top
+410 ps for its 373 ps.
+
+Crossings and resets
+--------------------
+
+The only crossing is the ring station's handshake inside each partition.
+Every path between ``ring_clk`` and ``clk`` is bounded at 943 ps by
+``set_max_delay -ignore_clock_latency``, with its hold check removed. The
+core reads the held word two core edges after the first synchronizer stage
+has caught the request at the earliest, so a word that settles within one
+core period leaves a full cycle to spare even if it left with the request.
+The station loads the word one ring cycle before it raises the request,
+which adds another 4 ns. The synchronizer inputs get the same bound, which
+keeps each handshake step to its nominal two cycles. In the first synthesis
+the longest crossing path is about 310 ps.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the clearing
+flops of the reset synchronizers. They are bounded at 300 ps inside a
+partition and at 600 ps at the top, so that every level's synchronizer sees
+an edge within one core cycle of the others, and have no hold check.
+
+Open points
+-----------
+
+The request valid of a pipe is 15 ps short at these estimates. The pipe
+keeps 425 ps, and the first synthesis of dispatch takes 412 ps from
+``pipeN_req_valid`` through the acceptance, the occupancy count and the
+reorder buffer's room to the lane's ready register. The split gives dispatch
+420 ps for it. Placement repair may recover the difference, as the netlist
+is not yet sized, and otherwise the ready logic needs a shorter path from
+the pipe valid.
+
+The figures rest on a synthesized netlist without wires, on estimated
+distances and on typical-only SRAM views with a 10% derate. They are
+replaced by the top's placed timing, and the flat timing of both levels
+checks the result.
+
+So far the constraints have passed the sign-off tool's early run on each
+level's synthesized netlist, which holds the SDCs to these budgets and to the
+specification's limits and checks that every exception has a reason and
+matches a path. Placed timing, the crossing check on a final netlist and flat
+timing have not run on them yet.
