@@ -292,13 +292,16 @@ an edge within one core cycle of the others, and have no hold check.
 Open points
 -----------
 
-The request valid of a pipe is 15 ps short at these estimates. The pipe
-keeps 425 ps, and the first synthesis of dispatch takes 412 ps from
-``pipeN_req_valid`` through the acceptance, the occupancy count and the
-reorder buffer's room to the lane's ready register. The split gives dispatch
-420 ps for it. Placement repair may recover the difference, as the netlist
-is not yet sized, and otherwise the ready logic needs a shorter path from
-the pipe valid.
+Two dispatch paths take most of their share. The pipe request valid runs
+through the acceptance, the occupancy count and the reorder buffer's room to
+the lane's ready register, and the pipe keeps 425 ps of its cycle. Dispatch
+gets 420 ps for it. The first synthesis needed 426 ps with its wire, 15 ps
+short, and a later one 391 ps. The answer valid, source and slot run through
+the slot decode and the bypass of the reorder buffers, and dispatch gets
+495 ps for them against 400 ps in the first synthesis and 482 ps in the later
+one. The budgets stay as derived until the top's placed timing replaces them.
+If placement repair does not recover these paths, the ready and answer logic
+needs a shorter path from the pins.
 
 The figures rest on a synthesized netlist without wires, on estimated
 distances and on typical-only SRAM views with a 10% derate. They are

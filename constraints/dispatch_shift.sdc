@@ -1,0 +1,8 @@
+# dispatch, scan shift
+source constraints/clocks_shift.sdc
+
+# Scan shift holds scan_en high, which puts every scan flop on its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/dispatch_ports.sdc
+source constraints/ring_crossing.sdc

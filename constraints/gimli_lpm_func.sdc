@@ -1,0 +1,8 @@
+# gimli_lpm, functional mode
+source constraints/clocks_func.sdc
+
+# Scan shift is off in functional operation, which keeps every scan flop
+# on its data input.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/gimli_lpm_ports.sdc
