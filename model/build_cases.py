@@ -7,6 +7,7 @@ python3 model/build_cases.py --check   regenerates into a temporary folder and f
 
 import argparse
 import filecmp
+import heapq
 import random
 import sys
 import tempfile
@@ -58,6 +59,7 @@ class Case:
                 raise model.TableError(f"{name}: loaded table does not hold the off value of {bit.key}")
         self.keys = []
         self.steps = []
+        self.reload = []
 
     def add_keys(self, keys):
         for key in keys:
@@ -115,15 +117,24 @@ class Case:
         if model.back_to_back(stream) != model.unavoidable_back_to_back(stream):
             raise model.TableError(f"{self.name}: load stream hits one station back to back")
         steps = self.steps[-1][0] if self.steps else 0
+        if self.reload:
+            image = self.build.image.copy()
+            for item in self.reload:
+                model.apply_frame(image, item)
+            if image.words != self.build.image.words:
+                raise model.TableError(f"{self.name}: the reload does not give back the loaded table")
+            if model.back_to_back(self.reload) != model.unavoidable_back_to_back(self.reload):
+                raise model.TableError(f"{self.name}: reload stream hits one station back to back")
         if (len(stream) > MAX_LOAD_FRAMES or len(self.keys) > MAX_KEYS or len(self.steps) > MAX_STEP_FRAMES or
-                steps > MAX_STEPS):
+                steps > MAX_STEPS or len(self.reload) > MAX_LOAD_FRAMES):
             raise model.TableError(f"{self.name}: case is larger than the testbench arrays")
         with open(path / "load.hex", "w") as handle:
             handle.write(HEADER + "\n")
             for item in stream:
                 handle.write(model.frame_line(item) + "\n")
         # the testbench reads a line of all ones as the end of a file
-        for line in [model.frame_line(item) for item in stream] + [f"{key:08x}" for key in self.keys]:
+        lines = [model.frame_line(item) for item in stream + self.reload] + [f"{key:08x}" for key in self.keys]
+        for line in lines:
             if set(line) == {"f"}:
                 raise model.TableError(f"{self.name}: a line of all ones would end the file early")
         with open(path / "keys.hex", "w") as handle:
@@ -137,6 +148,10 @@ class Case:
             handle.write(HEADER + "\n")
             for number, flip, item in self.steps:
                 handle.write(f"{number:02x}{flip:02x}{model.frame_line(item)}\n")
+        with open(path / "reload.hex", "w") as handle:
+            handle.write(HEADER + "\n")
+            for item in self.reload:
+                handle.write(model.frame_line(item) + "\n")
         return len(stream)
 
 
@@ -369,30 +384,6 @@ def case_ring_reset(rng):
     return case
 
 
-def case_full256(rng):
-    routes = []
-    for slash8 in range(256):
-        routes.append(Route((slash8 << 24) | rng.getrandbits(24), rng.choice([9, 10, 11]), 0x1000 | slash8))
-        if slash8 % 8 == 5:
-            routes.append(Route((slash8 << 24) | rng.getrandbits(24), rng.choice([12, 15, 16, 20]), 0x2000 | slash8))
-    routes.append(Route(0, 0, 0x00D0))
-    build = model.Build(routes)
-    if len(build.populated) != 256:
-        raise model.TableError("full256 must populate every /8")
-    case = Case("full256", build)
-    keys = []
-    for slash8 in range(256):
-        below = [route for route in build.routes if route.length > 8 and route.prefix >> 24 == slash8]
-        for count in range(6):
-            if count < 4:
-                route = below[count % len(below)]
-                keys.append(route.prefix | rng.getrandbits(32 - route.length))
-            else:
-                keys.append((slash8 << 24) | rng.getrandbits(24))
-    case.add_keys(keys)
-    return case
-
-
 def case_ring(rng):
     populated = rng.sample(range(1, 224), 8)
     routes, scope = table(rng, populated, 64, MIXED)
@@ -412,6 +403,185 @@ def case_ring(rng):
     return case
 
 
+# Dense tables for full256. In each walker one /8 has, at every level, a node
+# with all 16 children: one child carries on the same way, one has eight
+# children, and the other fourteen end there, ten with the internal bitmaps
+# below and four with random ones. Four small /8s per walker give level 1 the
+# same variety.
+
+LEAF_PATTERNS = [0x7FFF, 0x007F, 0x0007, 0x0001, 0x7F80, 0x0078, 0x0006, 0x5555, 0x2AAA, 0x0019]
+ROOT_PATTERNS = [0x7FFF, 0x007F, 0x0005, 0x2AAA]
+
+
+def random_bitmap(rng, density, width=15):
+    return sum(1 << bit for bit in range(width) if rng.random() < density)
+
+
+def node_routes(rng, slash8, level, path, internal):
+    """Routes that set the given internal bits of the node at (level, path)."""
+    routes = []
+    consumed = 4 * (level - 1)
+    for position in range(15):
+        if (internal >> position) & 1:
+            length = (position + 1).bit_length() - 1
+            value = position - ((1 << length) - 1)
+            bits = (path << length) | value
+            prefix = (slash8 << 24) | (bits << (24 - consumed - length))
+            routes.append(Route(prefix, 8 + consumed + length, rng.randint(0x0010, 0xFFEF)))
+    return routes
+
+
+def hub_routes(rng, slash8):
+    """Subtree with a node of 16 children at every level from 1 to 5."""
+    routes = node_routes(rng, slash8, 1, 0, random_bitmap(rng, 0.5) | 1)
+    hub = 0
+    for level in range(2, model.LEVELS + 1):
+        for stride in range(16):
+            path = (hub << 4) | stride
+            last = level == model.LEVELS
+            if stride == 0 and not last:
+                routes += node_routes(rng, slash8, level, path, random_bitmap(rng, 0.4))
+            elif stride == 1 and not last:
+                routes += node_routes(rng, slash8, level, path, random_bitmap(rng, 0.3))
+                for child in rng.sample(range(16), 8):
+                    routes += node_routes(rng, slash8, level + 1, (path << 4) | child, 1 << rng.randint(1, 14))
+            elif stride >= 2 and stride - 2 < len(LEAF_PATTERNS):
+                routes += node_routes(rng, slash8, level, path, LEAF_PATTERNS[stride - 2])
+            else:
+                routes += node_routes(rng, slash8, level, path, random_bitmap(rng, rng.choice([0.3, 0.6, 0.8])) or 1)
+        hub = hub << 4
+    return routes
+
+
+def small_routes(rng, slash8, pattern):
+    """Level-1 node with the given bitmap and a few children that end there."""
+    routes = node_routes(rng, slash8, 1, 0, pattern)
+    for stride in rng.sample(range(16), 4):
+        routes += node_routes(rng, slash8, 2, stride, random_bitmap(rng, 0.4) or 1 << rng.randint(0, 14))
+    return routes
+
+
+def coverage_items(image, key):
+    """What a lookup of key exercises in its owner walker: the matched
+    position and every other internal bit set in the node that decides the
+    result, and the stride and every other external bit set in each node it
+    descends from."""
+    owner, _, visits, best = model.walk(image, key)
+    items = set()
+    deciding = [visit for visit in visits if visit.position >= 0]
+    if deciding:
+        visit = deciding[-1]
+        items.add(("match", owner, visit.level, visit.position))
+        for bit in range(15):
+            if bit != visit.position and (visit.internal >> bit) & 1:
+                items.add(("internal", owner, visit.level, visit.position, bit))
+        items.add(("entry", owner, best & 3))
+    for visit in visits:
+        if visit.descend:
+            items.add(("child", owner, visit.level, visit.stride))
+            for bit in range(15):
+                if bit != visit.stride and (visit.external >> bit) & 1:
+                    items.add(("external", owner, visit.level, visit.stride, bit))
+    return items
+
+
+def node_paths(image, hop, slash8, root):
+    """(level, path) of every node below root in walker hop."""
+    found = []
+
+    def visit(level, path, index):
+        found.append((level, path))
+        _, external, child_base, _ = model.unpack_node(image.word(hop, level, index))
+        if level == model.LEVELS:
+            return
+        for stride in range(16):
+            if (external >> stride) & 1:
+                below = model.popcount(external & ((1 << stride) - 1))
+                visit(level + 1, (path << 4) | stride, (child_base + below) & 0xFF)
+
+    visit(1, 0, root & 0x7F)
+    return found
+
+
+def covering_keys(rng, build, slash8s, tries=3):
+    """Keys that together exercise every item that some key below slash8s can reach, chosen greedily."""
+    candidates = []
+    for slash8 in slash8s:
+        hop = model.walker_hop(build.owner[slash8])
+        for level, path in node_paths(build.image, hop, slash8, build.root[slash8]):
+            rest = 20 - 4 * (level - 1)
+            for stride in range(16):
+                for _ in range(tries if rest else 1):
+                    key = (slash8 << 24) | (path << (rest + 4)) | (stride << rest) | rng.getrandbits(rest)
+                    candidates.append((key, coverage_items(build.image, key)))
+    reachable = set().union(*(items for _, items in candidates))
+    covered = set()
+    chosen = []
+    # lazy greedy: a stale gain is only ever too high, so recount it and push it back
+    gains = [(-len(items), number) for number, (_, items) in enumerate(candidates)]
+    heapq.heapify(gains)
+    while gains:
+        _, number = heapq.heappop(gains)
+        gain = len(candidates[number][1] - covered)
+        if gain == 0:
+            continue
+        if gains and gain < -gains[0][0]:
+            heapq.heappush(gains, (-gain, number))
+            continue
+        chosen.append(candidates[number][0])
+        covered |= candidates[number][1]
+    return chosen, covered, reachable
+
+
+def case_full256(rng):
+    """A prefix below each of the 256 /8s, and in each walker the dense /8s above."""
+    seed = model.choose_seed(list(range(256)))
+    order = rng.sample(range(1, 224), 223)
+    by_owner = [[slash8 for slash8 in order if model.hash_owner(slash8, seed) == owner][:1 + len(ROOT_PATTERNS)]
+                for owner in range(4)]
+    dense = sorted(slash8 for group in by_owner for slash8 in group)
+    routes = [Route(0, 0, 0x00D0)]
+    for group in by_owner:
+        routes += hub_routes(rng, group[0])
+        for slash8, pattern in zip(group[1:], ROOT_PATTERNS):
+            routes += small_routes(rng, slash8, pattern)
+    for slash8 in range(256):
+        if slash8 in dense:
+            continue
+        routes.append(Route((slash8 << 24) | rng.getrandbits(24), rng.choice([9, 10, 11]), 0x1000 | slash8))
+        if slash8 % 8 == 5:
+            routes.append(Route((slash8 << 24) | rng.getrandbits(24), rng.choice([12, 15, 16, 20]), 0x2000 | slash8))
+    build = model.Build(routes, seed=seed, slash8_in_node=True)
+    if len(build.populated) != 256:
+        raise model.TableError("full256 must populate every /8")
+
+    keys = []
+    for slash8 in range(256):
+        if slash8 in dense:
+            continue
+        below = [route for route in build.routes if route.length > 8 and route.prefix >> 24 == slash8]
+        for count in range(6):
+            if count < 4:
+                route = below[count % len(below)]
+                keys.append(route.prefix | rng.getrandbits(32 - route.length))
+            else:
+                keys.append((slash8 << 24) | rng.getrandbits(24))
+    chosen, covered, reachable = covering_keys(rng, build, dense)
+    for owner in range(4):
+        for level in range(1, model.LEVELS + 1):
+            matched = {item[3] for item in covered if item[:3] == ("match", owner, level)}
+            children = {item[3] for item in covered if item[:3] == ("child", owner, level)}
+            if len(matched) != 15 or (level < model.LEVELS and len(children) != 16):
+                raise model.TableError(f"full256: walker {owner} level {level} matches {len(matched)} internal "
+                                       f"positions and descends to {len(children)} children")
+    keys += chosen + [(rng.choice(dense) << 24) | rng.getrandbits(24) for _ in range(256)]
+    case = Case("full256", build)
+    case.add_keys(keys)
+    case.reload = model.reload_order(model.image_frames(build.image))
+    case.coverage = (len(covered), len(reachable), len(chosen))
+    return case
+
+
 README = """\
 Testbench inputs
 ================
@@ -423,7 +593,7 @@ reference model ``model/gimli_model.py`` and must not be edited. Run
 generator uses fixed random seeds, so its output is the same on every run.
 
 There is one folder for each testbench run, named after its ``+test``
-plusarg. Each holds three files that ``$readmemh`` reads, with a comment on
+plusarg. Each holds four files that ``$readmemh`` reads, with a comment on
 the first line.
 
 ``load.hex``
@@ -444,6 +614,14 @@ the first line.
     (1, 2 or 4), and the frame as in ``load.hex``. The frames of one step are sent in order, each
     once the previous one has come back taken. A run that makes no writes
     has only the comment line.
+
+``reload.hex``
+    A second load of every word but the seed, each with the value that it
+    already holds, one frame per line as in ``load.hex``. Each station's
+    words go from the result table down to level 1 and from the highest
+    address down, the reverse of ``load.hex``, so a write that also lands in
+    another table or word is not mended by a later load of that word. Only
+    the full256 run has frames here.
 
 The testbench stops reading a file at a line of all ones, which the
 generator never writes.
@@ -472,6 +650,16 @@ ring         0: a next hop from 5 to 2, also sent as malformed frames, with a
              hop count above 5 and with done set. 1 and 2: two result words
              of one walker, sent back to back.
 ============ =====================================================================
+
+The full256 run has no state bits. Besides one or two prefixes below every
+/8, each walker holds one /8 whose subtree has a node with all 16 children
+at every level, fourteen of them ending there with internal bitmaps from
+full to a single length, and four small /8s whose level-1 nodes do the same
+for level 1 (some hold their /8 route as bit 0). The keys below those /8s are
+chosen greedily so that, in every walker and at every level, each internal
+position decides a result with each other bit of its node set, and each
+child is reached with each other external bit set, wherever the tables
+allow it.
 """
 
 
@@ -488,6 +676,10 @@ def build_all(folder):
         frames = case.write(folder)
         summary.append(f"{case.name:13s} seed {case.build.seed:#06x}  {len(case.build.populated):3d} populated /8s  "
                        f"{frames:4d} load frames  {len(case.keys):5d} keys  {len(case.steps):3d} step frames")
+        if case.reload:
+            covered, reachable, chosen = case.coverage
+            summary.append(f"{'':13s} {len(case.reload)} reload frames, {chosen} keys chosen to cover "
+                           f"{covered} of {reachable} reachable items")
     return summary
 
 

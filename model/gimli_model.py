@@ -118,8 +118,23 @@ class Image:
         return address
 
 
-def lookup(image, dest, honour_override=False):
-    """Next hop and owner walker of dest, walking the images as the engine does."""
+class Visit(NamedTuple):
+    """One level of a walk: the node word read and what the stride did with it."""
+    level: int
+    index: int
+    internal: int
+    external: int
+    stride: int
+    position: int
+    descend: bool
+
+
+def walk(image, dest, honour_override=False):
+    """Owner walker, visits and best result index of dest, walking the images as the engine does.
+
+    position is the internal bit that matched at that level (-1 for none),
+    and best is None when no level matched.
+    """
     entry = image.word(DISPATCH_HOP, FIRST_STRIDE_TARGET, dest >> 24)
     root = entry & 0xFF
     default = (entry >> 8) & 0xFFFF
@@ -130,21 +145,31 @@ def lookup(image, dest, honour_override=False):
 
     index = root & 0x7F
     best = None
+    visits = []
     for level in range(1, LEVELS + 1):
         internal, external, child_base, result_base = unpack_node(image.word(hop, level, index))
         stride = stride_of(dest, level)
+        position = -1
         for length in range(3, -1, -1):
-            position = (1 << length) - 1 + (stride >> (4 - length))
-            if (internal >> position) & 1:
+            candidate = (1 << length) - 1 + (stride >> (4 - length))
+            if (internal >> candidate) & 1:
+                position = candidate
                 best = (result_base + popcount(internal & ((1 << position) - 1))) & 0x3FF
                 break
-        if level == LEVELS or not (external >> stride) & 1:
+        descend = level < LEVELS and bool((external >> stride) & 1)
+        visits.append(Visit(level, index, internal, external, stride, position, descend))
+        if not descend:
             break
         index = (child_base + popcount(external & ((1 << stride) - 1))) & 0xFF
+    return owner, default, visits, best
 
+
+def lookup(image, dest, honour_override=False):
+    """Next hop and owner walker of dest."""
+    owner, default, _, best = walk(image, dest, honour_override)
     if best is None:
         return default, owner
-    word = image.word(hop, RESULT_TARGET, best >> 2)
+    word = image.word(walker_hop(owner), RESULT_TARGET, best >> 2)
     return (word >> (16 * (best & 3))) & 0xFFFF, owner
 
 
@@ -311,11 +336,13 @@ class Build:
     256). Populated /8s (with a prefix longer than /8) use their own value as
     root. The other /8s in scope share four empty roots, one per owner, dealt
     round robin. overrides maps a /8 to the owner that the planned override
-    gives it; with apply_rule false its root is not renumbered.
+    gives it; with apply_rule false its root is not renumbered. With
+    slash8_in_node, a /8 route of a populated /8 is also stored as bit 0 of
+    its level-1 node, which gives the same next hop as the default.
     """
 
     def __init__(self, routes, seed=None, seed_salt=0, scope=None, default_nexthop=0,
-                 overrides=None, apply_rule=True):
+                 overrides=None, apply_rule=True, slash8_in_node=False):
         self.routes = normalise(routes)
         self.default_nexthop = default_nexthop
         self.scope = sorted(set(range(256) if scope is None else scope))
@@ -338,6 +365,10 @@ class Build:
                 if slash8 not in self.defaults:
                     raise TableError(f"route {route} lies outside the first-stride scope")
                 subtrees.setdefault(slash8, Subtree()).add(route)
+        if slash8_in_node:
+            for route in self.routes:
+                if route.length == 8 and route.prefix >> 24 in subtrees:
+                    subtrees[route.prefix >> 24].add(route)
         self.populated = sorted(subtrees)
         self.default_only = [slash8 for slash8 in self.scope if slash8 not in subtrees]
 
@@ -486,6 +517,31 @@ def interleave(frames):
     return ordered
 
 
+def reload_order(frames):
+    """The frames of a second load in another order: the seed left out, each
+    station's words from the result table down to level 1 and from the highest
+    address down, and of two stations with as many frames left the higher hop
+    first.
+    """
+    queues = {}
+    for item in frames:
+        if station_of(item) == DISPATCH_HOP and item[1] == SEED_TARGET:
+            continue
+        queues.setdefault(station_of(item), []).append(item)
+    for queue in queues.values():
+        queue.sort(key=lambda item: (item[1], item[2]), reverse=True)
+    ordered = []
+    last = None
+    while any(queues.values()):
+        choices = [station for station, queue in queues.items() if queue and station != last]
+        if not choices:
+            choices = [station for station, queue in queues.items() if queue]
+        station = max(choices, key=lambda station: (len(queues[station]), station))
+        ordered.append(queues[station].pop(0))
+        last = station
+    return ordered
+
+
 def back_to_back(frames):
     return sum(1 for first, second in zip(frames, frames[1:]) if station_of(first) == station_of(second))
 
@@ -600,6 +656,27 @@ def selftest(corrupt):
             print(f"interleaved stream has {back_to_back(stream)} back-to-back pairs, "
                   f"{unavoidable_back_to_back(stream)} unavoidable")
             failures += 1
+
+    # /8 routes kept in level-1 nodes, and a second load in the reload order
+    populated = rng.sample(range(256), 12)
+    routes = random_routes(rng, populated, 400) + [Route(slash8 << 24, 8, 0x0400 + slash8) for slash8 in populated]
+    build = Build(routes, slash8_in_node=True)
+    with_bit0 = sum(1 for slash8 in build.populated
+                    if unpack_node(build.image.word(walker_hop(build.owner[slash8]), 1, slash8 & 0x7F))[0] & 1)
+    keys = probe_keys(rng, build.routes, build.scope, 3000) + [slash8 << 24 for slash8 in populated]
+    bad = check_walk(build, keys)
+    print(f"/8 routes in level-1 nodes: {with_bit0} of {len(populated)} nodes with bit 0, {bad} mismatches")
+    failures += bad + (with_bit0 != len(populated))
+    reloaded = build.image.copy()
+    second = reload_order(image_frames(build.image))
+    for item in second:
+        apply_frame(reloaded, item)
+    if reloaded.words != build.image.words or len(second) != len(build.image.words) - 1:
+        print("the reload order does not rewrite every word but the seed with its own value")
+        failures += 1
+    if back_to_back(second) != unavoidable_back_to_back(second):
+        print(f"reload order has {back_to_back(second)} back-to-back pairs")
+        failures += 1
 
     # linear brute force agrees with the per-length form
     routes = normalise(random_routes(rng, [10, 11], 200) + [Route(0, 0, 7)])

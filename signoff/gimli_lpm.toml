@@ -1,9 +1,13 @@
 include = ["signoff/gimli_lpm.limits.toml", "signoff/gimli_lpm.timing.toml"]
 design = "design.json"
 
+# stage: the database that the layout checks read (-D stage=place while working)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/gimli_lpm/synth.v"
-odb = "build/gimli_lpm/final.odb"
+odb = "build/gimli_lpm/$stage.odb"
 gds = "build/gimli_lpm/final.gds"
 
 [[macro]]

@@ -1,9 +1,13 @@
 include = ["signoff/walker.limits.toml", "signoff/walker.timing.toml"]
 design = "designs/walker.json"
 
+# stage: the database that the layout checks read (-D stage=place while working)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/walker/synth.v"
-odb = "build/walker/final.odb"
+odb = "build/walker/$stage.odb"
 gds = "build/walker/final.gds"
 
 [[macro]]

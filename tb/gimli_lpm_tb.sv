@@ -16,9 +16,13 @@ module gimli_lpm_tb;
   localparam int PENDING_DEPTH = 64;
   localparam int STATES = 8;
 
-  // numbers from the interface document
+  // numbers from the interface document and the specification
   localparam int ROB_SLOTS = 32;
+  localparam int LATENCY = 28;
   localparam int LATENCY_BOUND = 34;
+  localparam int QUEUE_DEPTH = 12;
+  localparam int LANE_PLACES = 4;
+  localparam int CREDIT_LEAD = 20;
   localparam int READY_BOUND = 40;
   localparam int WRITE_SETTLE = 48;
   localparam int RING_LATENCY = 8;
@@ -30,6 +34,8 @@ module gimli_lpm_tb;
   localparam int RING_RESET_SETTLE = 6;
   localparam int RING_RESTART = 8;
   localparam int STALL_LIMIT = 3000;
+  localparam int QUEUE_IDLE = 4;
+  localparam int BURST_CYCLES = 120;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // pipe driver modes
@@ -40,6 +46,7 @@ module gimli_lpm_tb;
   localparam int MODE_DIRECTED = 4;
   localparam int MODE_HOLD = 5;
   localparam int MODE_SCRIPT = 6;
+  localparam int MODE_OWNER = 7;
 
   // response port modes
   localparam int READY_ALWAYS = 0;
@@ -136,9 +143,11 @@ module gimli_lpm_tb;
   string case_folder;
   real period_ns;
   logic [87:0] load_lines [MAX_LOAD_FRAMES];
+  logic [87:0] reload_lines [MAX_LOAD_FRAMES];
   logic [175:0] key_lines [MAX_KEYS];
   logic [103:0] step_lines [MAX_STEP_FRAMES];
   int load_count;
+  int reload_count;
   int key_count;
   int step_count;
   int step_first [MAX_STEPS];
@@ -173,6 +182,8 @@ module gimli_lpm_tb;
   int script_key [MAX_DIRECTED];
   int script_gap [MAX_DIRECTED];
   int script_length;
+  int burst_owner;
+  logic burst_on;
   longint watchdog_cycle;
   longint measure_start;
   longint measure_end;
@@ -195,6 +206,7 @@ module gimli_lpm_tb;
   logic [2:0] pending_free [4][PENDING_DEPTH];
   logic [23:0] pending_latest [4][PENDING_DEPTH];
   logic pending_contended [4][PENDING_DEPTH];
+  logic pending_settled [4][PENDING_DEPTH];
   int pending_head [4];
   int pending_count [4];
   int contended_waiting [4];
@@ -204,6 +216,9 @@ module gimli_lpm_tb;
   longint last_take [4];
   longint last_not_ready [4];
   longint owner_free_at [4];
+  logic owner_settled [4];
+  longint write_open_until;
+  longint core_reset_start;
   logic [31:0] core_random_state;
   logic [31:0] sequence_random_state;
   int core_low_edges;
@@ -213,12 +228,16 @@ module gimli_lpm_tb;
   longint last_progress;
   int results_checked;
   int strict_latency_checks;
+  int exact_latency_checks;
   int latency_min;
   int latency_max;
   int latency_max_any;
   int results_in_window;
   int stalls_in_window [4];
   int rob_full_cycles [4];
+  int burst_taken [4];
+  longint burst_refused [4];
+  int burst_returns [4];
 
   // ring jobs, created by the sequence and run by the ring process
   logic [95:0] job_frame [MAX_JOBS];
@@ -235,6 +254,9 @@ module gimli_lpm_tb;
   logic job_read_taken [MAX_JOBS];
   int job_created;
   int job_count;
+  int once_waiting;
+  int jobs_reopened;
+  logic [7:0] retry_stations;
 
   // ring reset orders, written by the sequence
   int ring_reset_order;
@@ -411,6 +433,7 @@ module gimli_lpm_tb;
     if (rst_n !== 1'b1) begin
       core_low_edges = core_low_edges + 1;
       if (core_low_edges == 1) begin
+        core_reset_start = now;
         for (int step = 1; step < MAX_STEPS; step++) begin
           if (step_commit_cycle[step] > now) begin
             step_commit_cycle[step] = NEVER;
@@ -431,6 +454,10 @@ module gimli_lpm_tb;
     end else begin
       if (core_low_edges > 0) begin
         release_cycle = now;
+        // a walker write handed over before the reset is issued again after it
+        if (write_open_until >= core_reset_start) begin
+          write_open_until = now + WRITE_SETTLE;
+        end
         for (int pipe = 0; pipe < 4; pipe++) begin
           pending_count[pipe] = 0;
           contended_waiting[pipe] = 0;
@@ -511,6 +538,10 @@ module gimli_lpm_tb;
             if (latency > latency_max_any) begin
               latency_max_any = latency;
             end
+            if (latency < LATENCY) begin
+              fail($sformatf("pipe %0d dest %h: result presented %0d cycles after acceptance, the pipeline takes %0d",
+                             pipe, key_dest(key), latency, LATENCY));
+            end
             strict = !pending_contended[pipe][slot] && last_not_ready[pipe] < pending_accept[pipe][slot];
             if (strict) begin
               bound = pending_accept[pipe][slot] + LATENCY_BOUND;
@@ -522,6 +553,16 @@ module gimli_lpm_tb;
                                pipe, key_dest(key), latency, LATENCY_BOUND));
               end
               strict_latency_checks = strict_latency_checks + 1;
+
+              // Exactly 28 cycles when no walker write can have taken an
+              // issue slot and the pipe's earlier results were taken in time.
+              if (pending_settled[pipe][slot] && last_take[pipe] < pending_accept[pipe][slot] + LATENCY) begin
+                if (latency != LATENCY) begin
+                  fail($sformatf("pipe %0d dest %h tag %h: uncontended result presented %0d cycles %s %0d", pipe,
+                                 key_dest(key), rsp_tag[pipe], latency, "after acceptance, expected exactly", LATENCY));
+                end
+                exact_latency_checks = exact_latency_checks + 1;
+              end
               if (last_take[pipe] < pending_accept[pipe][slot]) begin
                 if (latency < latency_min) begin
                   latency_min = latency;
@@ -537,6 +578,9 @@ module gimli_lpm_tb;
             end
             if (pending_contended[pipe][slot]) begin
               contended_waiting[pipe] = contended_waiting[pipe] - 1;
+            end
+            if (burst_on && (burst_refused[pipe] == NEVER || now < burst_refused[pipe] + CREDIT_LEAD)) begin
+              burst_returns[pipe] = burst_returns[pipe] + 1;
             end
             presented[pipe] = 1'b1;
             held_nexthop[pipe] = rsp_nexthop[pipe];
@@ -563,6 +607,17 @@ module gimli_lpm_tb;
         end
       end
 
+      // A walker write takes an issue slot ahead of the lookups, which the
+      // queue model below does not see. After the write window each owner
+      // counts as settled once its queue has been idle for a few cycles.
+      for (int walker = 0; walker < 4; walker++) begin
+        if (now <= write_open_until) begin
+          owner_settled[walker] = 1'b0;
+        end else if (owner_free_at[walker] + QUEUE_IDLE <= now) begin
+          owner_settled[walker] = 1'b1;
+        end
+      end
+
       // requests
       table_state(now, base, free, latest);
       for (int walker = 0; walker < 4; walker++) begin
@@ -576,6 +631,13 @@ module gimli_lpm_tb;
         end
         if (now >= measure_start && now < measure_end && req_valid[pipe] && !req_ready[pipe]) begin
           stalls_in_window[pipe] = stalls_in_window[pipe] + 1;
+        end
+        if (burst_on && burst_refused[pipe] == NEVER) begin
+          if (accepted[pipe]) begin
+            burst_taken[pipe] = burst_taken[pipe] + 1;
+          end else if (req_valid[pipe]) begin
+            burst_refused[pipe] = now;
+          end
         end
       end
       for (int pipe = 0; pipe < 4; pipe++) begin
@@ -601,10 +663,12 @@ module gimli_lpm_tb;
           pending_free[pipe][slot] = free;
           pending_latest[pipe][slot] = latest;
           pending_contended[pipe][slot] = contended;
+          pending_settled[pipe][slot] = !contended && owner_settled[owner];
           pending_count[pipe] = pending_count[pipe] + 1;
           if (trace) begin
             $display("TRACE %0d pipe %0d accept tag %h dest %h owner %0d state %0d open %b%s", now, pipe,
-                     req_tag[pipe], key_dest(key), owner, base, free, contended ? " contended" : "");
+                     req_tag[pipe], key_dest(key), owner, base, free,
+                     contended ? " contended" : (owner_settled[owner] ? "" : " after a walker write"));
           end
         end
         if (pending_count[pipe] == ROB_SLOTS) begin
@@ -672,6 +736,9 @@ module gimli_lpm_tb;
           end
           MODE_HOLD: begin
             key = hold_key[pipe];
+          end
+          MODE_OWNER: begin
+            key = owner_keys[burst_owner][core_random(owner_key_count[burst_owner])];
           end
           MODE_SCRIPT: begin
             if (script_index < script_length && !script_offered && script_countdown == 0 &&
@@ -798,9 +865,11 @@ module gimli_lpm_tb;
     int slot;
     int job;
     logic blocked [8];
+    logic [7:0] blocked_stations;
     int blocked_count;
     logic start_release;
     logic [7:0] expected_byte;
+    logic walker_frames;
 
     now = ring_cycle;
     ring_cycle <= ring_cycle + 1;
@@ -831,6 +900,7 @@ module gimli_lpm_tb;
           if (job >= 0) begin
             if (job_retries(job)) begin
               job_state[job] = STATE_PENDING;
+              jobs_reopened = jobs_reopened + 1;
               if (job < scan_from) begin
                 scan_from = job;
               end
@@ -855,6 +925,20 @@ module gimli_lpm_tb;
     end else begin
       ring_low_edges = 0;
       ring_high_edges = ring_high_edges + 1;
+    end
+
+    // A walker write can take an issue slot from the first byte of its frame
+    // until WRITE_SETTLE cycles after the frame comes back, or during a ring
+    // reset. Checked ahead of ring_out, so the edge that brings the header
+    // back still counts.
+    walker_frames = ring_rst_n !== 1'b1;
+    for (int station = 2; station <= LAST_STATION; station++) begin
+      if (station_outstanding[station] >= 0) begin
+        walker_frames = 1'b1;
+      end
+    end
+    if (walker_frames && write_open_until < cycle + WRITE_SETTLE + 1) begin
+      write_open_until = cycle + WRITE_SETTLE + 1;
     end
 
     // byte due at ring_out
@@ -957,14 +1041,22 @@ module gimli_lpm_tb;
       for (int entry = 0; entry < 8; entry++) begin
         blocked[entry] = 1'b0;
       end
+      blocked_stations = 8'd0;
       blocked_count = 0;
       while (scan_from < job_count && job_state[scan_from] >= STATE_TAKEN) begin
         scan_from = scan_from + 1;
       end
+      // The scan stops once every station that frames are sent again to is
+      // blocked and no frame that is sent once waits, so a long load is not
+      // scanned whole on every ring cycle.
       for (int candidate = scan_from; candidate < job_count && blocked_count < 8; candidate++) begin
+        if (once_waiting == 0 && (retry_stations & ~blocked_stations) == 8'd0) begin
+          break;
+        end
         if (job_state[candidate] == STATE_PENDING && job_kind[candidate] != JOB_LOST) begin
           if (!job_retries(candidate)) begin
             send_job = candidate;
+            once_waiting = once_waiting - 1;
             break;
           end
           if (!blocked[job_station[candidate]]) begin
@@ -973,6 +1065,7 @@ module gimli_lpm_tb;
               break;
             end
             blocked[job_station[candidate]] = 1'b1;
+            blocked_stations[job_station[candidate]] = 1'b1;
             blocked_count = blocked_count + 1;
           end
         end
@@ -1029,6 +1122,11 @@ module gimli_lpm_tb;
     job_not_taken[job] = 0;
     job_in_core_reset[job] = 1'b0;
     job_read_taken[job] = 1'b0;
+    if (job_retries(job)) begin
+      retry_stations[job_station[job]] = 1'b1;
+    end else if (kind != JOB_LOST) begin
+      once_waiting = once_waiting + 1;
+    end
     job_created = job_created + 1;
     if (job_created >= MAX_JOBS) begin
       fail("too many ring jobs");
@@ -1040,18 +1138,23 @@ module gimli_lpm_tb;
     job_count <= job_created;
   endtask
 
+  // Jobs come back roughly in order, so the wait follows the oldest one not
+  // back and starts again from the first after a ring reset reopened some.
   task automatic wait_jobs(int first, int last, int limit, string what);
     longint deadline;
-    logic done;
+    int oldest;
+    int reopened;
     deadline = cycle + limit;
-    done = 1'b0;
-    while (!done) begin
+    oldest = first;
+    reopened = jobs_reopened;
+    while (oldest < last) begin
       @(posedge clk);
-      done = 1'b1;
-      for (int job = first; job < last; job++) begin
-        if (job_state[job] < STATE_TAKEN) begin
-          done = 1'b0;
-        end
+      if (jobs_reopened != reopened) begin
+        oldest = first;
+        reopened = jobs_reopened;
+      end
+      while (oldest < last && job_state[oldest] >= STATE_TAKEN) begin
+        oldest = oldest + 1;
       end
       if (cycle > deadline) begin
         fail($sformatf("%s: ring frames %0d to %0d not all back after %0d cycles", what, first, last - 1, limit));
@@ -1104,6 +1207,26 @@ module gimli_lpm_tb;
     wait_jobs(first, job_created, 400 * load_count + 2000, "table load");
     $display("INFO table load: %0d frames in %0d cycles, %0d sent, %0d came back not taken", load_count,
              cycle - started, frames_sent, frames_not_taken);
+    wait_cycles(WRITE_SETTLE + 2);
+  endtask
+
+  // Every word but the seed written again with its own value, in the order
+  // of reload.hex, so a write that lands in a wrong table or word is not
+  // mended by a later load of that word.
+  task automatic reload_tables;
+    int first;
+    longint started;
+    if (reload_count == 0) begin
+      fail($sformatf("bench: run %s has no reload.hex frames", test_name));
+    end
+    first = job_created;
+    started = cycle;
+    for (int line = 0; line < reload_count; line++) begin
+      void'(new_job(reload_lines[line], JOB_LOAD, 11));
+    end
+    publish_jobs();
+    wait_jobs(first, job_created, 400 * reload_count + 2000, "table reload");
+    $display("INFO table reload: %0d frames in %0d cycles", reload_count, cycle - started);
     wait_cycles(WRITE_SETTLE + 2);
   endtask
 
@@ -1265,8 +1388,56 @@ module gimli_lpm_tb;
     $display("FIGURE uniform3_backpressure_ppm %0d", worst * 250);
   endtask
 
+  // From an idle start, all four pipes offer lookups owned by one walker on
+  // every cycle. A lane sends while it holds a credit, so its ready falls
+  // only once its QUEUE_DEPTH credits and the credits returned in time are
+  // spent and its four places are full. A credit comes back when the request
+  // leaves the walker queue, 23 cycles before its result is presented, and is
+  // usable three cycles later, for a request that leaves the lane
+  // CREDIT_LEAD cycles before that result. So ahead of its first refusal at
+  // edge f the pipe takes exactly QUEUE_DEPTH + LANE_PLACES lookups, plus one
+  // for each result presented before edge f + CREDIT_LEAD.
+  task automatic credit_burst(int walker);
+    drain(4000);
+    wait_cycles(8);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      burst_taken[pipe] = 0;
+      burst_refused[pipe] = NEVER;
+      burst_returns[pipe] = 0;
+    end
+    burst_owner = walker;
+    burst_on = 1'b1;
+    set_modes(MODE_OWNER, 1024);
+    wait_cycles(BURST_CYCLES);
+    drain(4000);
+    burst_on = 1'b0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      $display("INFO walker %0d burst: pipe %0d took %0d lookups, refused one at cycle %0d, %0d results by then + %0d",
+               walker, pipe, burst_taken[pipe], burst_refused[pipe], burst_returns[pipe], CREDIT_LEAD);
+      if (burst_refused[pipe] == NEVER) begin
+        fail($sformatf("pipe %0d req_ready never fell with four pipes offering to walker %0d", pipe, walker));
+      end
+      if (burst_taken[pipe] < QUEUE_DEPTH + LANE_PLACES) begin
+        fail($sformatf("pipe %0d took %0d lookups for walker %0d before req_ready fell, at least %0d expected", pipe,
+                       burst_taken[pipe], walker, QUEUE_DEPTH + LANE_PLACES));
+      end
+      if (burst_taken[pipe] > QUEUE_DEPTH + LANE_PLACES + burst_returns[pipe]) begin
+        fail($sformatf("pipe %0d took %0d lookups for walker %0d before req_ready fell, credits allow %0d", pipe,
+                       burst_taken[pipe], walker, QUEUE_DEPTH + LANE_PLACES + burst_returns[pipe]));
+      end
+      if (burst_taken[pipe] < QUEUE_DEPTH + LANE_PLACES + burst_returns[pipe]) begin
+        fail($sformatf("pipe %0d took %0d lookups for walker %0d before req_ready fell, %0d with %s", pipe,
+                       burst_taken[pipe], walker, QUEUE_DEPTH + LANE_PLACES + burst_returns[pipe],
+                       "every credit used as soon as it is usable"));
+      end
+    end
+  endtask
+
   task automatic run_backpressure;
     load_tables();
+    for (int walker = 0; walker < 4; walker++) begin
+      credit_burst(walker);
+    end
     for (int pipe = 0; pipe < 4; pipe++) begin
       ready_mode[pipe] <= READY_RANDOM;
       ready_probability[pipe] <= 700;
@@ -1487,9 +1658,15 @@ module gimli_lpm_tb;
     sweep_all(1024);
   endtask
 
+  // The reload runs under traffic: it writes every word with its own value,
+  // so every lookup must still see the loaded tables.
   task automatic run_full256;
     load_tables();
     sweep_all(900);
+    set_modes(MODE_RANDOM, 256);
+    reload_tables();
+    drain(4000);
+    sweep_all(1024);
   endtask
 
   task automatic run_ring;
@@ -1602,6 +1779,10 @@ module gimli_lpm_tb;
       last_take[pipe] = 0;
       last_not_ready[pipe] = 0;
       owner_free_at[pipe] = 0;
+      owner_settled[pipe] = 1'b1;
+      burst_taken[pipe] = 0;
+      burst_refused[pipe] = NEVER;
+      burst_returns[pipe] = 0;
       ready_seen[pipe] = 1'b0;
       stalls_in_window[pipe] = 0;
       rob_full_cycles[pipe] = 0;
@@ -1611,6 +1792,11 @@ module gimli_lpm_tb;
     focus_count = 0;
     sweep_end = 0;
     script_length = 0;
+    burst_owner = 0;
+    burst_on = 1'b0;
+    write_open_until = 0;
+    core_reset_start = 0;
+    exact_latency_checks = 0;
     script_index = 0;
     script_offered = 1'b0;
     script_countdown = 0;
@@ -1630,6 +1816,9 @@ module gimli_lpm_tb;
     measure_end = NEVER;
     job_created = 0;
     job_count = 0;
+    once_waiting = 0;
+    jobs_reopened = 0;
+    retry_stations = 8'd0;
     ring_reset_order = 0;
     ring_reset_served = 0;
     ring_reset_length = 0;
@@ -1694,6 +1883,7 @@ module gimli_lpm_tb;
     case_folder = {"tests/cases/", test_name, "/"};
     for (int line = 0; line < MAX_LOAD_FRAMES; line++) begin
       load_lines[line] = '1;
+      reload_lines[line] = '1;
     end
     for (int line = 0; line < MAX_KEYS; line++) begin
       key_lines[line] = '1;
@@ -1704,9 +1894,14 @@ module gimli_lpm_tb;
     $readmemh({case_folder, "load.hex"}, load_lines);
     $readmemh({case_folder, "keys.hex"}, key_lines);
     $readmemh({case_folder, "steps.hex"}, step_lines);
+    $readmemh({case_folder, "reload.hex"}, reload_lines);
     load_count = 0;
     while (load_count < MAX_LOAD_FRAMES && load_lines[load_count] != '1) begin
       load_count = load_count + 1;
+    end
+    reload_count = 0;
+    while (reload_count < MAX_LOAD_FRAMES && reload_lines[reload_count] != '1) begin
+      reload_count = reload_count + 1;
     end
     key_count = 0;
     while (key_count < MAX_KEYS && key_lines[key_count] != '1) begin
@@ -1757,7 +1952,7 @@ module gimli_lpm_tb;
       "idle_load": limit = 40000;
       "core_reset": limit = 60000;
       "ring_reset": limit = 60000;
-      "full256": limit = 80000;
+      "full256": limit = 250000;
       "ring": limit = 50000;
       default: begin
         limit = 0;
@@ -1791,8 +1986,9 @@ module gimli_lpm_tb;
         fail($sformatf("bench: no lookup checked the value written by step %0d", step));
       end
     end
-    $display("INFO %0d results checked, %0d held to the latency bound, longest %0d cycles", results_checked,
-             strict_latency_checks, latency_max_any);
+    $display("INFO %0d results checked, %0d held to the latency bound, %0d of them to exactly %0d cycles, %s",
+             results_checked, strict_latency_checks, exact_latency_checks, LATENCY,
+             $sformatf("longest %0d cycles", latency_max_any));
     if (latency_max > 0) begin
       $display("INFO latency without contention: %0d to %0d cycles", latency_min, latency_max);
     end
