@@ -67,8 +67,10 @@ every CI landing.
      - All eight root bits are hashed, level 1 is indexed by ``root[6:0]``,
        the hash separates ``r`` and ``r ^ 8'h80``, and default-only /8s share
        four empty roots spread over the owners.
-     - ``test=full256`` (256 populated /8s), ``test=uniform3`` on a table with
-       default-only /8s, and the model's self-test.
+     - ``test=full256`` (256 populated /8s, dense nodes that cover every
+       internal and child position of every level in every walker),
+       ``test=uniform3`` on a table with default-only /8s, and the model's
+       self-test.
    * - R6
      - Gating a station or reorder slot by its own valid either captures a
        transfer on every later edge or never clocks an empty slot.
@@ -84,7 +86,8 @@ every CI landing.
      - The project's own models of all three SRAMs overwrite the word and
        give X on a read while disabled.
      - ``test=rewrite`` (a next hop rewritten from 5 to 2 and a first-stride
-       default rewritten, both checked).
+       default rewritten, both checked) and the reload of every table in
+       reverse order in ``test=full256``.
    * - R8
      - A 40 um dispatch strip cannot hold reorder buffers of 48 slots at 54%.
      - high
@@ -124,8 +127,10 @@ every CI landing.
      - high
      - Each walker grants its credits 16 cycles after its reset ends, and the
        wire delay of ``rst_n`` to every synchronizer is bounded to one cycle.
-     - ``test=core_reset`` and ``test=idle_load`` (every pipe reaches full
-       credit after a reset), and the ``rst_n`` bound in the constraints.
+     - ``test=backpressure``: from idle, each pipe takes ``QUEUE_DEPTH`` plus
+       four lookups for one walker before its first refusal, so no granted
+       credit was lost. ``test=core_reset`` repeats traffic after resets. The
+       ``rst_n`` bound is in the constraints of every level.
    * - S3
      - A ring station that leaves reset inside a frame reads a data byte as
        the header and can write an arbitrary word.

@@ -351,6 +351,25 @@ Verification
 The reference model in Python builds table images and ring frames from a route
 list and predicts every result. The top-level testbench is written from this
 document and the interface document, loads the tables only over the ring and
-checks every result, the order of each pipe's results and the latency bound of
-34 cycles. Its runs are listed in the design review table. The partitions are
-tested where they stand, by the top's bench.
+checks every result, the order of each pipe's results, the latency (exactly 28
+cycles where a lookup meets no contention, and never more than 34 without it)
+and each walker's credit count. Its ten runs are:
+
+================= =============================================================
+Run               What it shows
+================= =============================================================
+``workload``      Peak throughput with owner-balanced keys on all four pipes
+``uniform3``      Backpressure with uniform keys at three lookups per cycle
+``backpressure``  Response stalls that fill the reorder buffers, and the credit
+                  count of every walker seen from the pipes
+``rewrite``       Table writes during traffic, with rewritten words checked
+``idle_gaps``     Single lookups to every walker after 1 to 40 idle cycles
+``idle_load``     Tables loaded into idle walkers, a core reset while idle
+``core_reset``    Core resets in traffic and around table writes
+``ring_reset``    Ring resets in traffic and inside frames
+``full256``       256 populated /8s, dense nodes, and a reload in reverse order
+``ring``          Scratch register, malformed frames, hop overflow, busy station
+================= =============================================================
+
+The partitions are tested where they stand, by the top's bench. Mutants of the
+RTL are drawn and run against all ten runs in every CI landing.
