@@ -8,3 +8,11 @@ source constraints/gimli_lpm_ports.sdc
 # from building its tree for speed.
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# With scan_en free, it reaches the ring_clk scan flops of ring control and
+# of every partition from a clk input delay. The top has no ring crossing of
+# its own, so it takes the partitions' bound: a held level needs no tighter
+# one, and without it the timer pairs clk and ring_clk edges 2 ps apart.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

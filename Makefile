@@ -1,0 +1,93 @@
+# gimli-lpm implementation
+#
+#   make walker-place        one level through a stage (synth, floorplan, place)
+#   make place               every level through placement, partitions first
+#   make ci-walker           the CI flow: walker through placement, then its checks
+#   make walker-congestion   a global route estimate of a placed level (minutes)
+#   make pictures            runs/LEVEL_place.png of each placed level
+#
+# Stages run one after another with NUM_CORES threads each (8 by default).
+# Two levels side by side (make -j2) need NUM_CORES=4 or less, since the
+# machine's 15 cores are shared.
+#
+# A stage reruns only when the content of one of its inputs changed (see
+# flow/stage.tcl), so a restored build folder is taken as it stands.
+
+NUM_CORES ?= 8
+export NUM_CORES
+export FLOW_HOME ?= /opt/orfs/flow
+
+STAGE := tclsh flow/stage.tcl
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+PARTITIONS := walker dispatch
+LEVELS := $(PARTITIONS) gimli_lpm
+
+# Each level reads its own constraints/LEVEL_flow.sdc. Until that file
+# exists, a working copy in the build folder stands in.
+flow_sdc = $(firstword $(wildcard constraints/$(1)_flow.sdc) build/$(1)/flow.sdc)
+sdc_files = $(shell tclsh flow/sdc_files.tcl $(call flow_sdc,$(1)))
+
+rtl := $(sort $(wildcard rtl/*.sv))
+flow_common := flow/platform.tcl flow/common.tcl
+level_setup = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+
+# The top's floorplan takes each partition's abstract, written from this stage.
+ABSTRACT_FROM ?= place
+abstracts := $(foreach p,$(PARTITIONS),build/$(p)/abstract.key)
+
+.PHONY: synth floorplan place abstracts pictures ci-walker
+synth: $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+place: $(addsuffix -place,$(LEVELS))
+abstracts: $(addsuffix -abstract,$(PARTITIONS))
+pictures: $(addsuffix -picture,$(LEVELS))
+
+# stages of one level
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-check $(1)-picture
+$(1)-synth:
+	@$(STAGE) $(1) synth synth.v -- flow/synth.tcl flow/platform.tcl flow/$(1)/setup.tcl $(rtl)
+
+$(1)-floorplan: $(1)-synth
+	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) floorplan floorplan.odb -- \
+	  build/$(1)/synth.key flow/floorplan.tcl flow/scan_replace.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(2)
+
+$(1)-place: $(1)-floorplan
+	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) place place.odb -- \
+	  build/$(1)/floorplan.key flow/place.tcl flow/ties.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(wildcard flow/$(1)/spares.tcl)
+
+$(1)-congestion: $(1)-place
+	@$(STAGE) $(1) congestion reports/place_congestion.txt -- \
+	  build/$(1)/place.key flow/congestion.tcl $(flow_common) $(call level_setup,$(1))
+
+$(1)-check: $(1)-place
+	@LEVEL=$(1) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+$(1)-picture: $(1)-place
+	@LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build/$(1) PICTURE_DB=build/$(1)/place.odb \
+	  PICTURE_SHAPES=build/$(1)/reports/place_shapes.txt \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > build/$(1)/logs/picture.log
+	@$(PYTHON) flow/picture.py build/$(1)/reports/place_shapes.txt runs/$(1)_place.png
+	@echo "runs/$(1)_place.png"
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call level_rules,$(p),flow/partition_grid.tcl)))
+$(eval $(call level_rules,gimli_lpm,flow/gimli_lpm/power.tcl $(abstracts)))
+
+# timing and physical views of a partition for the top
+define abstract_rules
+.PHONY: $(1)-abstract
+$(1)-abstract: $(1)-$(ABSTRACT_FROM)
+	@FLOW_SDC=$(call flow_sdc,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) $(STAGE) $(1) abstract \
+	  "$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib" -- \
+	  build/$(1)/$(ABSTRACT_FROM).key flow/abstract.tcl flow/timing_view.tcl $(flow_common) \
+	  $(call sdc_files,$(1))
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
+
+# CI: the main partition through placement, and its floorplan and scan checks
+ci-walker: walker-check

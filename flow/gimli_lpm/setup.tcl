@@ -1,0 +1,40 @@
+# gimli_lpm top level: dispatch and four walkers as hard macros
+set design gimli_lpm
+set hard_partitions {walker dispatch}
+set clock_period_ps 943
+
+# Outline, from the partitions' dies (walker 172.368 x 87.48, dispatch
+# 54.864 x 211.41 um). The core is two rows taller than dispatch, which
+# place_macro needs to put it on its pin tracks, so the die is 213.03 um high
+# with the 0.54 um margin and 426.06 um wide at 2:1. Across the core: a
+# 3.996 um strip for the pipe ports' buffers, dispatch, two walker columns
+# and two equal channels of 10.692 um. The spine between the walker rows is
+# then 36.99 um high. The walker and dispatch areas are fixed by their
+# utilization targets, and this outline is what makes their shapes fit 2:1
+# with channels under 12 um.
+set core_width 424.98
+set core_height 211.95
+set port_strip 3.996
+set channel 10.692
+
+set macro_row_halo 1.0
+
+# signals on M1 to M7, power on M8 and M9 (and M5 to M7 where it joins)
+set min_layer M2
+set max_layer M7
+set power_grid $flow_dir/gimli_lpm/power.tcl
+
+# The walkers' scan_out is tied low until the chains are stitched, so
+# their abstracts have no arc to it and the top's scan_out has no path. The
+# partitions' reset pins are bounded by the set_max_delay from rst_n and
+# ring_rst_n (report_checks times them), but check_setup still lists them.
+set known_unconstrained {scan_out* u_*/rst_n u_*/ring_rst_n}
+
+# Placement. Repair aims 20 ps past zero, because the clock tree and
+# routing still cost slack after this stage (dispatch placed at exactly 0 ps
+# without it).
+set place_density 0.5
+set setup_margin 20
+
+# picture: spine stations and ring control
+set picture_groups {^u_request_station/ ^u_response_station/ ^u_credit_station/ ^u_ring_control/}

@@ -1,0 +1,16 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),utilization (%),record
+01,dispatch,synth with SLVT offered (34.1% SLVT),,,,,,3870,,01-synth-threshold-mix.rst
+01,dispatch,synth with LVT and RVT only,,,,,,3963,,01-synth-threshold-mix.rst
+02,walker,place (checks failed: VSS rail outside the die),no violations,,,,,,,02-walker-first-place.rst
+03,walker,place (checks failed: SRAMs past the core edge),,,,,,,,03-walker-outline.rst
+04,walker,place,37.3,0.0,29.2,12 gcells,,2819.8,48.8,04-walker-place.rst
+05,dispatch,place (checks failed: spares unclocked and unpowered),,,,,,,,05-dispatch-place.rst
+05,dispatch,place without setup margin,0.0,0.0,40.1,,,4400.7,49.3,05-dispatch-place.rst
+05,dispatch,place with 20 ps setup margin,18.1,0.0,40.1,0 gcells,,4400.9,49.3,05-dispatch-place.rst
+06,walker,check_floorplan on a bad database (4 checks failed),,,,,,,,06-check-floorplan-on-a-bad-database.rst
+07,gimli_lpm,place (top SDC lacks the ring crossing bound),-710.5,-59434.5,40.0,,,387.2,80.7,07-top-place.rst
+07,gimli_lpm,place with the crossing bound added in a scratch SDC,36.4,0.0,37.6,,,375.7,80.7,07-top-place.rst
+07,gimli_lpm,place (top SDC with the crossing bound),38.3,0.0,39.7,,,378.7,80.7,07-top-place.rst
+08,walker,place (outline for 9% growth),37.0,0.0,30.4,0 gcells,,2818.0,50.0,08-outlines-from-placed-growth.rst
+08,dispatch,place (outline for 9% growth),18.5,0.0,40.6,0 gcells,,4388.8,51.2,08-outlines-from-placed-growth.rst
+08,gimli_lpm,place (outline for 9% growth),87.5,0.0,35.7,0 gcells,,372.8,80.3,08-outlines-from-placed-growth.rst
