@@ -91,3 +91,29 @@ gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 
 # CI: the main partition through placement, and its floorplan and scan checks
 ci-walker: walker-check
+
+# Checks that every landing runs (.ci/run). Sign-off runs each get their own
+# output folder, since a run empties its folder first.
+SIGNOFF_CORES ?= 6
+CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(LEVELS)))
+
+.PHONY: ci ci-configs ci-model ci-bench ci-early
+ci: ci-configs ci-model ci-bench ci-walker ci-early
+
+ci-configs:
+	@for config in $(CONFIGS) signoff/*.limits.toml; do signoff validate $$config || exit 1; done
+
+ci-model:
+	python3 model/gimli_model.py --selftest
+	python3 model/build_cases.py --check
+
+# testbench runs and mutants on the RTL
+ci-bench:
+	signoff run signoff/gimli_lpm.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
+
+# constraints and taps of every level, on the placed walker and on the
+# synthesized netlists of the others
+ci-early: ci-walker dispatch-synth gimli_lpm-synth
+	signoff run signoff/walker.toml --early build/walker/place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-walker
+	signoff run signoff/dispatch.toml --early build/dispatch/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-dispatch
+	signoff run signoff/gimli_lpm.toml --early build/gimli_lpm/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-gimli_lpm
