@@ -43,8 +43,9 @@ proc split_ties { max_fanout } {
       # the first group stays on the existing tie
       for {set first $max_fanout} {$first < [llength $loads]} {incr first $max_fanout} {
         set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
-        set name [$inst getName]_$first
-        set group_net [odb::dbNet_create $block $name]
+        # Verilog keeps nets and instances in one name space, so they differ.
+        set name [$inst getName]_group$first
+        set group_net [odb::dbNet_create $block ${name}_net]
         set group_tie [odb::dbInst_create $block $master $name]
         [$group_tie findITerm $port] connect $group_net
         set sum_x 0

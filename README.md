@@ -1,0 +1,89 @@
+# gimli-lpm
+
+gimli-lpm is the IPv4 route lookup engine of a router ASIC. Four ingress pipes
+share it, each offering one lookup per cycle and getting back, in order, the
+16-bit next-hop index of the longest matching prefix (/8 to /31). It runs at
+1.06 GHz in ASAP7 and sustains four lookups per cycle. It is built as a top
+level, `gimli_lpm`, that holds one `dispatch` partition and four copies of one
+`walker` partition, with 32 SRAMs in all.
+
+![gimli_lpm after global placement: dispatch on the west edge, the four walkers around the spine](runs/gimli_lpm_place.png)
+
+The specification, the interface document (ports, ring frames and tables),
+the partition budgets and the design review are in `doc/`.
+
+## Use
+
+The test command, which CI runs from a clean checkout (`.ci/run`):
+
+    make ci
+
+It validates the sign-off configurations, runs the reference model's
+self-test and checks that the generated test cases are current, runs the
+testbench and its mutants through the sign-off command, takes `walker`
+through global placement with the floorplan and scan checks, and runs the
+early sign-off (constraints and taps) on every level. It takes about 20
+minutes.
+
+    make place              every level through global placement, partitions first
+    make walker-place       one level through a stage (synth, floorplan, place)
+    make walker-check       the floorplan and scan check of a placed level
+    make pictures           the layout pictures in runs/
+
+A stage reruns only when the content of one of its inputs has changed. Build
+outputs go to `build/`, which is not part of the repository.
+
+Tools the project needs: the `signoff` command (the project's sign-off),
+OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3.11 with its
+standard library.
+
+## Targets
+
+Figures come from commit cb87e0d: the bench from the sign-off command's bench
+and mutant runs, timing and utilization from run 08 in `runs/` (global
+placement, SS corner, placement parasitics, ideal clocks).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | bench `test=workload` |
+| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | bench `test=uniform3` |
+| Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
+| Core clock at SS | 943 ps | walker +37.0 ps, dispatch +18.5 ps, top +87.5 ps of setup slack | run 08, placement only |
+| Utilization (routed) | walker 52%, dispatch 54% | 50.0% and 51.2% placed | run 08, before the clock tree and routing |
+| SLVT share | at most 28% | walker 0%, dispatch 0.6%, top 0% | run 08 |
+| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,596, 2,079 | first synthesis |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Static IR drop | 3% per rail | not measured yet | |
+| Idle power | at most 15% of the workload's | not measured yet | |
+
+`dispatch` is larger than planned because its four reorder buffers (32 slots,
+four write ports each) are 79% of it, and the top is smaller because its
+crossbar is a valid decode. No level has a parameter that would bring it to
+its planned size; the specification gives the counts and the choice of
+`QUEUE_DEPTH` (12).
+
+## Status
+
+Closed:
+
+- Specification, interface and review table with a covering test or run for
+  every row; Python reference model; full RTL of every unit.
+- Testbench of ten runs, written from the specification: all pass, with
+  mutants, in the sign-off command.
+- Constraints by mode (`func`, `shift`) and level, with the top's port budgets
+  and the partitions' budgets derived from flat paths. The early sign-off is
+  PARTIAL (nothing failed) at every level.
+- Flow through global placement at every level on designed floorplans, with
+  timing met at placement at SS.
+
+Open (not run yet, so not signed off):
+
+- Scan chain stitching and the scan flush, clock trees, routing, GDS and the
+  hand-off views, and the full sign-off at every level in both modes.
+- Flat timing across the levels, coverage, the four-state reset simulation,
+  static drop and idle power.
+- Utilization, timing and hold after the clock tree and routing; the
+  partition budgets are still estimates until the top is timed with real
+  clocks.
+- The owner-override change, which follows sign-off.
