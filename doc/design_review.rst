@@ -118,8 +118,9 @@ every CI landing.
      - high
      - Each reset synchronizer is followed by two plain flops, and only their
        output is distributed, so assertion is synchronous and timed.
-     - Structure of ``reset_sync`` and the sign-off crossing check (the raw
-       reset reaches only the synchronizers' first stages).
+     - The sign-off crossing check on the placed walker (run 09): ``rst_n``
+       and ``ring_rst_n`` reach only the two clearing flops of their
+       synchronizers.
    * - S2
      - A walker that leaves reset before the top's credit station or its lane
        sends its first credits into a register still in reset, and they are
@@ -139,7 +140,9 @@ every CI landing.
        frames, and a station ignores input after its reset until it has seen
        ``valid`` low.
      - ``test=ring_reset``: a reset inside a frame whose remaining bytes look
-       like a header, and a frame in the first cycle after the reset.
+       like a header, and a frame in the first cycle after the reset. The run
+       found that the top's ring input register, cleared by the reset, let the
+       framing arm inside such a frame. It now follows the pad through reset.
    * - S4
      - The planned owner override bypasses the hash, so a moved subtree can
        land on a level-1 word that another root uses in the target walker.
