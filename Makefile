@@ -107,9 +107,9 @@ ci-model:
 	python3 model/gimli_model.py --selftest
 	python3 model/build_cases.py --check
 
-# testbench runs and mutants on the RTL
+# testbench runs, coverage and mutants on the RTL
 ci-bench:
-	signoff run signoff/gimli_lpm.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
+	signoff run signoff/gimli_lpm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
 
 # constraints and taps of every level, on the placed walker and on the
 # synthesized netlists of the others

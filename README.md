@@ -20,7 +20,7 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 
 It validates the sign-off configurations, runs the reference model's
 self-test and checks that the generated test cases are current, runs the
-testbench and its mutants through the sign-off command, takes `walker`
+testbench, its coverage and its mutants through the sign-off command, takes `walker`
 through global placement with the floorplan and scan checks, and runs the
 early sign-off (constraints and taps) on every level. It takes about 20
 minutes.
@@ -54,6 +54,7 @@ placement, SS corner, placement parasitics, ideal clocks).
 | SLVT share | at most 28% | walker 0%, dispatch 0.6%, top 0% | run 08 |
 | Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,596, 2,079 | first synthesis |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off coverage |
 | Static IR drop | 3% per rail | not measured yet | |
 | Idle power | at most 15% of the workload's | not measured yet | |
 
@@ -81,7 +82,7 @@ Open (not run yet, so not signed off):
 
 - Scan chain stitching and the scan flush, clock trees, routing, GDS and the
   hand-off views, and the full sign-off at every level in both modes.
-- Flat timing across the levels, coverage, the four-state reset simulation,
+- Flat timing across the levels, the four-state reset simulation,
   static drop and idle power.
 - Utilization, timing and hold after the clock tree and routing; the
   partition budgets are still estimates until the top is timed with real
