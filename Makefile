@@ -97,8 +97,8 @@ ci-walker: walker-check
 SIGNOFF_CORES ?= 6
 CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(LEVELS)))
 
-.PHONY: ci ci-configs ci-model ci-bench ci-early
-ci: ci-configs ci-model ci-bench ci-walker ci-early
+.PHONY: ci ci-configs ci-model ci-bench ci-xprop ci-early
+ci: ci-configs ci-model ci-bench ci-xprop ci-walker ci-early
 
 ci-configs:
 	@for config in $(CONFIGS) signoff/*.limits.toml; do signoff validate $$config || exit 1; done
@@ -110,6 +110,10 @@ ci-model:
 # testbench runs, coverage and mutants on the RTL
 ci-bench:
 	signoff run signoff/gimli_lpm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
+
+# no control output unknown after reset, in a four-state simulation
+ci-xprop:
+	scripts/xprop_check.sh
 
 # constraints and taps of every level, on the placed walker and on the
 # synthesized netlists of the others
