@@ -20,7 +20,8 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 
 It validates the sign-off configurations, runs the reference model's
 self-test and checks that the generated test cases are current, runs the
-testbench, its coverage and its mutants through the sign-off command, takes `walker`
+testbench, its coverage and its mutants through the sign-off command, runs
+the four-state reset check, takes `walker`
 through global placement with the floorplan and scan checks, and runs the
 early sign-off (constraints and taps) on every level. It takes about 20
 minutes.
@@ -71,7 +72,8 @@ Closed:
 - Specification, interface and review table with a covering test or run for
   every row; Python reference model; full RTL of every unit.
 - Testbench of ten runs, written from the specification: all pass, with
-  mutants, in the sign-off command.
+  coverage and mutants, in the sign-off command. A four-state simulation in
+  Icarus shows no control output unknown after reset (run 20).
 - Constraints by mode (`func`, `shift`) and level, with the top's port budgets
   and the partitions' budgets derived from flat paths. The early sign-off is
   PARTIAL (nothing failed) at every level.
@@ -82,8 +84,7 @@ Open (not run yet, so not signed off):
 
 - Scan chain stitching and the scan flush, clock trees, routing, GDS and the
   hand-off views, and the full sign-off at every level in both modes.
-- Flat timing across the levels, the four-state reset simulation,
-  static drop and idle power.
+- Flat timing across the levels, static drop and idle power.
 - Utilization, timing and hold after the clock tree and routing; the
   partition budgets are still estimates until the top is timed with real
   clocks.
