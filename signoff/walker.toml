@@ -17,3 +17,8 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+# used by the rest of the engine around the walker in the top's bench
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
