@@ -34,7 +34,7 @@ foreach sram [$block getInsts] {
   set x [expr {[$box xMax] + 3 * $micron}]
   set y [expr {[$box yMin] + 14 * $micron}]
 
-  set tie_net [odb::dbNet_create $block spare_tie_$lane]
+  set tie_net [odb::dbNet_create $block spare_tie_${lane}_net]
   set tie [odb::dbInst_create $block $tie_master spare_tie_$lane]
   [$tie findITerm [lindex $tie_low 1]] connect $tie_net
   $tie setLocation $x $y
