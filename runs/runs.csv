@@ -15,4 +15,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 08,dispatch,place (outline for 9% growth),18.5,0.0,40.6,0 gcells,,4388.8,51.2,08-outlines-from-placed-growth.rst
 08,gimli_lpm,place (outline for 9% growth),87.5,0.0,35.7,0 gcells,,372.8,80.3,08-outlines-from-placed-growth.rst
 09,walker,place (tie names apart from net names); crossings 6 of 6,37.0,0.0,30.4,,,2818.0,50.0,09-walker-crossings.rst
-21,walker,place; sign-off gate simulation of synth.v and place.odb: 2 of 2 passed,37.0,0.0,30.4,,,2818.0,50.0,21-walker-gatesim.rst
+21,walker,place; sign-off gate simulation of synth.v and place.odb: 2 of 2 passed,37.0,0.0,30.4,,,2818.0,50.0,21-partition-gatesim.rst
+21,dispatch,place; sign-off gate simulation 2 of 2 and crossings 6 of 6,18.5,0.0,40.6,,,4388.8,51.2,21-partition-gatesim.rst

@@ -1,5 +1,5 @@
-Walker gate simulation on the placed netlist
-============================================
+Gate simulation of the placed partitions
+========================================
 
 ``signoff run signoff/walker.toml -D stage=place --only gatesim`` runs the
 top's bench with the walker copy ``dut.u_walker0`` as its synthesized and as
@@ -17,4 +17,12 @@ configuration now names the other partition's SRAM models too. Then::
 
     PASS  gatesim      2 of 2 items passed, 119 s
 
-Not run here: the final (routed) netlist, which does not exist yet.
+The same run on the placed dispatch first stopped in the netlist reader,
+because the spare ties beside the first-stride SRAMs shared their names with
+their nets (as the split ties of run 09 did). With the nets renamed and
+dispatch placed again (same figures: +18.5 ps)::
+
+    PASS  crossings    6 of 6 items passed, 62 s
+    PASS  gatesim      2 of 2 items passed, 127 s
+
+Not run here: the final (routed) netlists, which do not exist yet.
