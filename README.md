@@ -78,12 +78,16 @@ Closed:
   and the partitions' budgets derived from flat paths. The early sign-off is
   PARTIAL (nothing failed) at every level.
 - Flow through global placement at every level on designed floorplans, with
-  timing met at placement at SS.
+  timing met at placement at SS. On the placed partitions, the sign-off
+  crossing check and gate simulation pass (runs 09 and 21).
+- Scan chain stitching by location and a scan flush through every chain,
+  passing on copies of both placed partitions (run 11).
 
 Open (not run yet, so not signed off):
 
-- Scan chain stitching and the scan flush, clock trees, routing, GDS and the
-  hand-off views, and the full sign-off at every level in both modes.
+- Stitching inside the place stage and the top's chain concatenation, clock
+  trees, routing, GDS and the hand-off views, and the full sign-off at every
+  level in both modes.
 - Flat timing across the levels, static drop and idle power.
 - Utilization, timing and hold after the clock tree and routing; the
   partition budgets are still estimates until the top is timed with real
