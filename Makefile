@@ -89,6 +89,28 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 
+# Clock tree, routing and the final database of a level that has its clock
+# settings (flow/LEVEL/clock.tcl)
+define closing_rules
+.PHONY: $(1)-cts $(1)-route $(1)-final
+$(1)-cts: $(1)-place
+	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) cts cts.odb -- \
+	  build/$(1)/place.key flow/cts.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1))
+
+$(1)-route: $(1)-cts
+	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) route route.odb -- \
+	  build/$(1)/cts.key flow/route.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1))
+
+$(1)-final: $(1)-route
+	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) final "final.odb final.gds" -- \
+	  build/$(1)/route.key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1))
+endef
+
+$(foreach l,$(LEVELS),$(if $(wildcard flow/$(l)/clock.tcl),$(eval $(call closing_rules,$(l)))))
+
 # CI: the main partition through placement, and its floorplan and scan checks
 ci-walker: walker-check
 

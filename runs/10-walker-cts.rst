@@ -12,6 +12,12 @@ gated branch, 11 to 30 um from each pin::
     walk\[5\].stage/node_table.node_table/macro clock on clknet_leaf_105_gated_clk, driver 29.9 um away
     root gate clock_enable/root_gate/gate drives all 3720 gated sinks (15 dummy loads added)
 
+The stage's check found every one of the 3,720 sinks still below the root
+gate. Its "15 dummy loads" are 15 loads on the branch that were not sinks
+before the tree. The builder itself reports 271 dummy loads on ``gated_clk``
+(CTS-0207), and the check does not count buffers whose outputs are left
+open.
+
 The builder treats the root gate as a macro sink of ``clk`` and gives it a
 two-buffer path of its own, so the gate stays the root of the gated branch
 (depth 4 to 5 below it), and the 286 ungated registers get a separate tree::

@@ -17,3 +17,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 09,walker,place (tie names apart from net names); crossings 6 of 6,37.0,0.0,30.4,,,2818.0,50.0,09-walker-crossings.rst
 21,walker,place; sign-off gate simulation of synth.v and place.odb: 2 of 2 passed,37.0,0.0,30.4,,,2818.0,50.0,21-partition-gatesim.rst
 21,dispatch,place; sign-off gate simulation 2 of 2 and crossings 6 of 6,18.5,0.0,40.6,,,4388.8,51.2,21-partition-gatesim.rst
+10,walker,cts (placement parasitics; hold is the worse corner),6.8,0.0,8.7,,,2973.5,51.0,10-walker-cts.rst
+12,walker,global route at 0.25 adjustment (stopped in repair_design),6.7,0.0,-1.4,4 gcells,,,,12-walker-route.rst
+12,walker,route (0.2 adjustment; global-route parasitics),6.7,0.0,5.2,0 gcells,0,,,12-walker-route.rst
+13,walker,final (extracted; hold is the worse corner; 12 data slew misses),9.7,0.0,1.8,0 gcells,0,,,13-walker-final.rst

@@ -1,0 +1,172 @@
+# Clock tree at both corners, SRAM clocks on the register tree, then setup
+# and hold repair against the tree's real latencies
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/clock.tcl
+
+read_views {slow fast}
+read_db $build_dir/place.odb
+read_constraints
+apply_dont_use
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# Loads of a clock net below its buffers and inverters, as the net that
+# drives each of them
+proc clock_leaves { net } {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend leaves {*}[clock_leaves [$output getNet]]
+        }
+      }
+    } else {
+      lappend leaves [list $net $iterm]
+    }
+  }
+  return $leaves
+}
+
+# The root gate must stay the root of the gated branch: it keeps every sink
+# it had before the tree.
+set gate [$block findInst $root_clock_gate]
+if { $gate eq "NULL" } {
+  error "no root clock gate $root_clock_gate"
+}
+proc leaf_names { net } {
+  return [lsort -unique [lmap leaf [clock_leaves $net] {[[lindex $leaf 1] getInst] getName}]]
+}
+set gated_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
+
+# SRAM clock pins off their nets
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# registers, so each SRAM clock pin leaves its net for the build and goes
+# back on the nearest leaf of the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# SRAM clock pins on the nearest leaf buffer of their own branch
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set pin_box [$iterm getBBox]
+  set best_net NULL
+  set best_distance 1e12
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    set leaf_net [lindex $leaf 0]
+    foreach driver [$leaf_net getITerms] {
+      if { [$driver isOutputSignal] } {
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set best_net $leaf_net
+        }
+      }
+    }
+  }
+  $iterm connect $best_net
+  puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] \
+    [$best_net getName] [expr {$best_distance / 1000.0}]]
+}
+
+# The tree's dummy loads join the branch, so only lost sinks count.
+set tree_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
+set lost {}
+foreach name $gated_sinks {
+  if { [lsearch -sorted -exact $tree_sinks $name] < 0 } {
+    lappend lost $name
+  }
+}
+if { $lost ne {} } {
+  error "[llength $lost] sinks left the root gate's branch: [lrange $lost 0 4]"
+}
+puts "root gate $root_clock_gate drives all [llength $gated_sinks] gated sinks\
+  ([expr {[llength $tree_sinks] - [llength $gated_sinks]}] dummy loads added)"
+
+# constraints again, now with propagated clocks and port budgets from the
+# tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+proc corner_figures { } {
+  set figures {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend figures [format "%s WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return [join $figures "; "]
+}
+set before_repair [corner_figures]
+puts "after the tree: $before_repair"
+
+# setup, then hold with margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+check_placement -verbose
+check_supplies
+check_constraints
+write_db $build_dir/cts.odb
+
+# skew and insertion delay of clk at each corner, rising edges
+proc clock_section { report clock } {
+  set start [string first "Clock $clock\n" $report]
+  set end [string first "Clock " $report [expr {$start + 1}]]
+  return [string range $report $start [expr {$end < 0 ? "end" : $end - 1}]]
+}
+set clock_lines {}
+foreach corner {slow fast} {
+  set skew ?
+  set shortest ?
+  set longest ?
+  tee -quiet -variable skew_report [list report_clock_skew -scenes $corner -digits 1]
+  tee -quiet -variable latency_report [list report_clock_latency -scenes $corner -digits 1]
+  set channel [open $reports/cts_clock_$corner.txt w]
+  puts $channel "$skew_report\n$latency_report"
+  close $channel
+  regexp {(-?[0-9.]+) setup skew} [clock_section $skew_report clk] -> skew
+  regexp {(-?[0-9.]+)\s+(-?[0-9.]+) latency} [clock_section $latency_report clk] -> shortest longest
+  lappend clock_lines [format "%s clk: skew %s ps, insertion %s to %s ps" \
+    $corner $skew $shortest $longest]
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $reports/cts_hold.txt
+report_design_area > $reports/cts_area.txt
+
+set figures [utilization]
+write_summary cts [list \
+  "before repair $before_repair" \
+  "after repair [corner_figures] (placement parasitics)" \
+  {*}$clock_lines \
+  [format "cells %d, %.1f um2 of cells, utilization %.1f%%" \
+    [dict get $figures cells] [dict get $figures cell_area] [dict get $figures utilization]] \
+  "threshold mix (% of cells) [vt_mix]"]
