@@ -41,3 +41,8 @@ global routing.
 Not run: sign-off on ``final.odb`` (timing, clocks, routing, drc), so its
 clock-pin slew, port skew (5% or 30 ps on ASAP7, against this tree's
 105 ps spread), opens and shorts are unjudged.
+
+The routed walker, drawn from ``final.gds`` by ``flow/gds_picture.py``
+(the SRAMs are abstracts, so only their pins and obstructions show):
+
+.. image:: walker_routed.png
