@@ -29,6 +29,7 @@ minutes.
     make place              every level through global placement, partitions first
     make walker-place       one level through a stage (synth, floorplan, place)
     make walker-check       the floorplan and scan check of a placed level
+    make walker-final       the walker on through clock tree, routing and GDS
     make pictures           the layout pictures in runs/
 
 A stage reruns only when the content of one of its inputs has changed. Build
@@ -41,9 +42,11 @@ standard library.
 
 ## Targets
 
-Figures come from commit cb87e0d: the bench from the sign-off command's bench
-and mutant runs, timing and utilization from run 08 in `runs/` (global
-placement, SS corner, placement parasitics, ideal clocks).
+Figures come from commit cb87e0d (the RTL and bench have not changed since):
+the bench from the sign-off command's bench, coverage and mutant runs, timing
+and utilization from run 08 in `runs/` (global placement, SS corner, placement
+parasitics, ideal clocks), reproduced unchanged in runs 09 and 21. The routed
+walker comes from run 13 (commit 7a3238f).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,6 +54,7 @@ placement, SS corner, placement parasitics, ideal clocks).
 | Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
 | Core clock at SS | 943 ps | walker +37.0 ps, dispatch +18.5 ps, top +87.5 ps of setup slack | run 08, placement only |
+| Core clock, routed walker | 943 ps at SS, hold at FF | +9.7 ps setup at SS, +1.8 ps hold at FF, extracted | run 13, the flow's own timing |
 | Utilization (routed) | walker 52%, dispatch 54% | 50.0% and 51.2% placed | run 08, before the clock tree and routing |
 | SLVT share | at most 28% | walker 0%, dispatch 0.6%, top 0% | run 08 |
 | Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,596, 2,079 | first synthesis |
@@ -82,12 +86,17 @@ Closed:
   crossing check and gate simulation pass (runs 09 and 21).
 - Scan chain stitching by location and a scan flush through every chain,
   passing on copies of both placed partitions (run 11).
+- The walker through clock tree, routing (no router violations) and GDS
+  (runs 10, 12, 13).
 
 Open (not run yet, so not signed off):
 
-- Stitching inside the place stage and the top's chain concatenation, clock
-  trees, routing, GDS and the hand-off views, and the full sign-off at every
-  level in both modes.
+- Stitching inside the place stage and the top's chain concatenation; clock
+  trees, routing and GDS of dispatch and the top; the hand-off views; and the
+  full sign-off at every level in both modes.
+- The routed walker (run 13) still has 12 slew misses on the held word's
+  nets and a clock spread of about 105 ps at SS, against 30 ps allowed at
+  port registers.
 - Flat timing across the levels, static drop and idle power.
 - Utilization, timing and hold after the clock tree and routing; the
   partition budgets are still estimates until the top is timed with real
