@@ -21,3 +21,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 12,walker,global route at 0.25 adjustment (stopped in repair_design),6.7,0.0,-1.4,4 gcells,,,,12-walker-route.rst
 12,walker,route (0.2 adjustment; global-route parasitics),6.7,0.0,5.2,0 gcells,0,,,12-walker-route.rst
 13,walker,final (extracted; hold is the worse corner; 12 data slew misses),9.7,0.0,1.8,0 gcells,0,,,13-walker-final.rst
+14,walker,final; sign-off timing layout logic decks: 18 pass, clocks electrical structure fail,7.7,0.0,1.8,0,0,2976.5,51.6,14-walker-first-signoff.rst
