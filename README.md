@@ -46,7 +46,8 @@ Figures come from commit cb87e0d (the RTL and bench have not changed since):
 the bench from the sign-off command's bench, coverage and mutant runs, timing
 and utilization from run 08 in `runs/` (global placement, SS corner, placement
 parasitics, ideal clocks), reproduced unchanged in runs 09 and 21. The routed
-walker comes from run 13 (commit 7a3238f).
+walker comes from runs 13 and 14 (commit 7a3238f), the latter the sign-off
+command's own figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,13 +55,13 @@ walker comes from run 13 (commit 7a3238f).
 | Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
 | Core clock at SS | 943 ps | walker +37.0 ps, dispatch +18.5 ps, top +87.5 ps of setup slack | run 08, placement only |
-| Core clock, routed walker | 943 ps at SS, hold at FF | +9.7 ps setup at SS, +1.8 ps hold at FF, extracted | run 13, the flow's own timing |
-| Utilization (routed) | walker 52%, dispatch 54% | 50.0% and 51.2% placed | run 08, before the clock tree and routing |
+| Core clock, routed walker | 943 ps at SS, hold at FF | +7.7 ps setup at SS, +1.8 ps hold at FF, both modes | run 14, sign-off timing |
+| Utilization (routed) | walker 52%, dispatch 54% | walker 51.6% routed; dispatch 51.2% placed | runs 14 and 08 |
 | SLVT share | at most 28% | walker 0%, dispatch 0.6%, top 0% | run 08 |
 | Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,596, 2,079 | first synthesis |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off coverage |
-| Static IR drop | 3% per rail | not measured yet | |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | walker 0.21%; dispatch and top not measured yet | run 14 |
 | Idle power | at most 15% of the workload's | not measured yet | |
 
 `dispatch` is larger than planned because its four reorder buffers (32 slots,
@@ -87,16 +88,18 @@ Closed:
 - Scan chain stitching by location and a scan flush through every chain,
   passing on copies of both placed partitions (run 11).
 - The walker through clock tree, routing (no router violations) and GDS
-  (runs 10, 12, 13).
+  (runs 10, 12, 13), and its first sign-off run (run 14).
 
 Open (not run yet, so not signed off):
 
 - Stitching inside the place stage and the top's chain concatenation; clock
   trees, routing and GDS of dispatch and the top; the hand-off views; and the
   full sign-off at every level in both modes.
-- The routed walker (run 13) still has 12 slew misses on the held word's
-  nets and a clock spread of about 105 ps at SS, against 30 ps allowed at
-  port registers.
+- The routed walker fails three sign-off checks (run 14, listed in
+  `signoff/pending`): slew on the ring station's held-word nets (12 pins at SS,
+  0.42 ns against 0.32), clock-pin slew on the held-word registers (89.6 ps
+  against 60 at TT) and the unstitched scan ports. Slack, DRC, LVS, drop,
+  equivalence and crossings pass there.
 - Flat timing across the levels, static drop and idle power.
 - Utilization, timing and hold after the clock tree and routing; the
   partition budgets are still estimates until the top is timed with real
