@@ -101,15 +101,17 @@ every CI landing.
      - high
      - 2.5% for the top and 0.5% for each partition, with the top fed along
        the M9 straps under each pad.
-     - The sign-off drop check at every level and the project's sum of the
-       top's and each partition's drop against 3%.
+     - The sign-off drop check at every level (the routed walker: 0.21%
+       against its 0.5%, run 14) and the project's sum of the top's and each
+       partition's drop against 3%.
    * - R10
      - A clock-gate enable register ahead of the root gate clocks 180 to 290
        ps before the leaves, against 30 ps allowed at port registers.
      - high
      - Every register on a port path, the enable register included, is a
        balanced leaf of the tree.
-     - The sign-off clock check (port skew) of ``walker`` at every corner.
+     - The sign-off clock check of ``walker`` at every corner: port skew
+       18.6 ps against 30 ps on the routed walker (run 14).
    * - S1
      - An asynchronous reset assertion reaches synchronous logic at any point
        in the cycle: a table write's address register can clear before the
