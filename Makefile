@@ -6,15 +6,17 @@
 #   make walker-congestion   a global route estimate of a placed level (minutes)
 #   make pictures            runs/LEVEL_place.png of each placed level
 #
-# Stages run one after another with NUM_CORES threads each (8 by default).
-# Two levels side by side (make -j2) need NUM_CORES=4 or less, since the
-# machine's 15 cores are shared.
+# Each level's stages run with a pinned thread count (cores_LEVEL), since
+# the placer and router repeat exactly only at a fixed count: 4 for the
+# walker and 8 for the others, so that both partitions run side by side
+# (make -j2) on 15 cores.
 #
 # A stage reruns only when the content of one of its inputs changed (see
 # flow/stage.tcl), so a restored build folder is taken as it stands.
 
-NUM_CORES ?= 8
-export NUM_CORES
+cores_walker := 4
+cores_dispatch := 8
+cores_gimli_lpm := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 STAGE := tclsh flow/stage.tcl
@@ -32,7 +34,7 @@ flow_common := flow/platform.tcl flow/common.tcl
 level_setup = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 
 # The top's floorplan takes each partition's abstract, written from this stage.
-ABSTRACT_FROM ?= place
+ABSTRACT_FROM ?= final
 abstracts := $(foreach p,$(PARTITIONS),build/$(p)/abstract.key)
 
 .PHONY: synth floorplan place abstracts pictures ci-walker
@@ -46,20 +48,20 @@ pictures: $(addsuffix -picture,$(LEVELS))
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-check $(1)-picture
 $(1)-synth:
-	@$(STAGE) $(1) synth synth.v -- flow/synth.tcl flow/platform.tcl flow/$(1)/setup.tcl $(rtl)
+	@NUM_CORES=$(cores_$(1)) $(STAGE) $(1) synth synth.v -- flow/synth.tcl flow/platform.tcl flow/$(1)/setup.tcl $(rtl)
 
 $(1)-floorplan: $(1)-synth
-	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) floorplan floorplan.odb -- \
-	  build/$(1)/synth.key flow/floorplan.tcl flow/scan_replace.tcl $(flow_common) \
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) floorplan floorplan.odb -- \
+	  build/$(1)/synth.v flow/floorplan.tcl flow/scan_replace.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(2)
 
 $(1)-place: $(1)-floorplan
-	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) place place.odb -- \
-	  build/$(1)/floorplan.key flow/place.tcl flow/ties.tcl $(flow_common) \
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) place place.odb -- \
+	  build/$(1)/floorplan.key flow/place.tcl flow/repair.tcl flow/ties.tcl flow/scan_stitch.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(wildcard flow/$(1)/spares.tcl)
 
 $(1)-congestion: $(1)-place
-	@$(STAGE) $(1) congestion reports/place_congestion.txt -- \
+	@NUM_CORES=$(cores_$(1)) $(STAGE) $(1) congestion reports/place_congestion.txt -- \
 	  build/$(1)/place.key flow/congestion.tcl $(flow_common) $(call level_setup,$(1))
 
 $(1)-check: $(1)-place
@@ -80,7 +82,7 @@ $(eval $(call level_rules,gimli_lpm,flow/gimli_lpm/power.tcl $(abstracts)))
 define abstract_rules
 .PHONY: $(1)-abstract
 $(1)-abstract: $(1)-$(ABSTRACT_FROM)
-	@FLOW_SDC=$(call flow_sdc,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) $(STAGE) $(1) abstract \
+	@FLOW_SDC=$(call flow_sdc,$(1)) ABSTRACT_FROM=$(ABSTRACT_FROM) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) abstract \
 	  "$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib" -- \
 	  build/$(1)/$(ABSTRACT_FROM).key flow/abstract.tcl flow/timing_view.tcl $(flow_common) \
 	  $(call sdc_files,$(1))
@@ -94,17 +96,17 @@ gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 define closing_rules
 .PHONY: $(1)-cts $(1)-route $(1)-final
 $(1)-cts: $(1)-place
-	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) cts cts.odb -- \
-	  build/$(1)/place.key flow/cts.tcl flow/$(1)/clock.tcl $(flow_common) \
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) cts cts.odb -- \
+	  build/$(1)/place.key flow/cts.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
 $(1)-route: $(1)-cts
-	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) route route.odb -- \
-	  build/$(1)/cts.key flow/route.tcl flow/$(1)/clock.tcl $(flow_common) \
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) route route.odb -- \
+	  build/$(1)/cts.key flow/route.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
 $(1)-final: $(1)-route
-	@FLOW_SDC=$(call flow_sdc,$(1)) $(STAGE) $(1) final "final.odb final.gds" -- \
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) final "final.odb final.gds" -- \
 	  build/$(1)/route.key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 endef
@@ -143,3 +145,27 @@ ci-early: ci-walker dispatch-synth gimli_lpm-synth
 	signoff run signoff/walker.toml --early build/walker/place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early-walker
 	signoff run signoff/dispatch.toml --early build/dispatch/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-dispatch
 	signoff run signoff/gimli_lpm.toml --early build/gimli_lpm/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-gimli_lpm
+
+# Hand-off views of a routed level for chip integration: GDS, abstract LEF,
+# Liberty at each corner (partitions), netlist, extracted SPEF, and the
+# constraints of each mode written out whole (flow/handoff.tcl)
+HANDOFF := build/handoff
+define handoff_rules
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-final $(if $(filter $(1),$(PARTITIONS)),$(1)-abstract)
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) handoff \
+	  "handoff/$(1).lef handoff/$(1)_func.sdc handoff/$(1)_shift.sdc" -- \
+	  build/$(1)/final.key flow/handoff.tcl flow/handoff_sdc.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(wildcard constraints/*.sdc)
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@cp build/$(1)/handoff/* $(HANDOFF)/$(1)/
+	@cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	@cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	@$(if $(filter $(1),$(PARTITIONS)),cp build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib $(HANDOFF)/$(1)/)
+	@echo "$(HANDOFF)/$(1): `ls $(HANDOFF)/$(1) | tr '\n' ' '`"
+endef
+$(foreach l,$(LEVELS),$(if $(wildcard flow/$(l)/clock.tcl),$(eval $(call handoff_rules,$(l)))))
+
+.PHONY: handoff
+handoff: $(addsuffix -handoff,$(LEVELS))

@@ -208,9 +208,9 @@ traffic stopped and is followed by a table reload.
 
 Scan uses muxed-D flops. Each partition has eight chains, chain 7 holding the
 ``ring_clk`` registers so that no chain mixes clocks. The top concatenates
-chain *k* of the top, ``dispatch`` and walkers 0 to 3 into top chain *k*. The
-walker's root clock gate takes ``scan_en`` as its test enable, so every gated
-flop shifts.
+chain *k* of the top, ``dispatch`` and walkers 0 to 3 into top chain *k*. Every
+clock gate, the walker's root gate and the reorder buffers' gates, takes
+``scan_en`` as its test enable, so every gated flop shifts.
 
 Clock gating
 ------------
@@ -226,6 +226,15 @@ wake leaves the lane's output register at edge 2 and is registered in the walker
 at edge 3, two cycles before the request reaches the walker's input register,
 and it holds the gate open for the cycles that a lookup needs to reach the
 queue.
+
+Each reorder buffer clocks its next-hop array, 512 registers and more than
+half of the buffer's, through a gate of its own whose enable is any answer
+for its pipe, so the array is clocked only in a cycle that writes it. The answer valids arrive at
+the partition's port 420 ps after the clock (see the partition budgets), and
+the gate needs its enable before the next edge at its own, earlier, clock
+pin. The gate takes ``scan_en`` as its test enable. The tags, the result
+queue and the pointers stay on the ungated clock: the tags are written on
+ready, which is high at idle.
 
 Floorplan
 ---------

@@ -1,6 +1,7 @@
 # Clock tree at both corners, SRAM clocks on the register tree, then setup
 # and hold repair against the tree's real latencies
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/repair.tcl
 source $flow_dir/$level/clock.tcl
 
 read_views {slow fast}
@@ -33,23 +34,29 @@ proc clock_leaves { net } {
 }
 
 # The root gate must stay the root of the gated branch: it keeps every sink
-# it had before the tree.
-set gate [$block findInst $root_clock_gate]
-if { $gate eq "NULL" } {
-  error "no root clock gate $root_clock_gate"
-}
+# it had before the tree. A level without a gate names none.
 proc leaf_names { net } {
   return [lsort -unique [lmap leaf [clock_leaves $net] {[[lindex $leaf 1] getInst] getName}]]
 }
-set gated_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
+set gate NULL
+set gated_sinks {}
+if { $root_clock_gate ne {} } {
+  set gate [$block findInst $root_clock_gate]
+  if { $gate eq "NULL" } {
+    error "no root clock gate $root_clock_gate"
+  }
+  set gated_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
+}
 
 # SRAM clock pins off their nets
 # The tree builder gives macros a tree of their own, clocked well ahead of the
 # registers, so each SRAM clock pin leaves its net for the build and goes
 # back on the nearest leaf of the register tree afterwards.
 set sram_clocks {}
+# A partition's clock pins stay on the tree, which balances them by the
+# insertion delay that their timing views give.
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [lsearch -exact $srams [[$inst getMaster] getName]] >= 0 } {
     set iterm [$inst findITerm clk]
     lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
@@ -58,7 +65,8 @@ foreach inst [$block getInsts] {
 
 # tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets -apply_ndr none
 
 # SRAM clock pins on the nearest leaf buffer of their own branch
 foreach entry $sram_clocks {
@@ -85,18 +93,20 @@ foreach entry $sram_clocks {
 }
 
 # The tree's dummy loads join the branch, so only lost sinks count.
-set tree_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
-set lost {}
-foreach name $gated_sinks {
-  if { [lsearch -sorted -exact $tree_sinks $name] < 0 } {
-    lappend lost $name
+if { $gate ne "NULL" } {
+  set tree_sinks [leaf_names [[$gate findITerm GCLK] getNet]]
+  set lost {}
+  foreach name $gated_sinks {
+    if { [lsearch -sorted -exact $tree_sinks $name] < 0 } {
+      lappend lost $name
+    }
   }
+  if { $lost ne {} } {
+    error "[llength $lost] sinks left the root gate's branch: [lrange $lost 0 4]"
+  }
+  puts "root gate $root_clock_gate drives all [llength $gated_sinks] gated sinks\
+    ([expr {[llength $tree_sinks] - [llength $gated_sinks]}] dummy loads added)"
 }
-if { $lost ne {} } {
-  error "[llength $lost] sinks left the root gate's branch: [lrange $lost 0 4]"
-}
-puts "root gate $root_clock_gate drives all [llength $gated_sinks] gated sinks\
-  ([expr {[llength $tree_sinks] - [llength $gated_sinks]}] dummy loads added)"
 
 # constraints again, now with propagated clocks and port budgets from the
 # tree's mean arrival
@@ -120,6 +130,11 @@ proc corner_figures { } {
 }
 set before_repair [corner_figures]
 puts "after the tree: $before_repair"
+
+# Slew and capacitance with margin: the held words of the ring station
+# fan out to every SRAM, and placement estimates left them 30% over the
+# limit once routed (run 14).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # setup, then hold with margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -42,11 +42,18 @@ report_design_area > $reports/final_area.txt
 # GDS: the DEF merged with the cells' layouts. The SRAMs have no layout in
 # the kit, so their cells stay empty. The layer file names the LEFs relative
 # to the DEF's folder, or the signal vias go missing.
+# A top takes each partition's LEF and routed GDS.
 set lefs [list $tech_lef {*}$cell_lefs {*}[lmap sram $srams {sram_lef $sram}]]
+set partition_gds {}
+foreach partition $hard_partitions {
+  lappend lefs [file normalize $build_dir/../$partition/$partition.lef]
+  lappend partition_gds [file normalize $build_dir/../$partition/final.gds]
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $build_dir/final.lyt \
   --lef-files {*}$lefs --reference-dir $build_dir
 set cell_gds [lmap vt $vt_tags {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+lappend cell_gds {*}$partition_gds
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def \
   -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$build_dir/final.gds \

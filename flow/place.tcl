@@ -1,5 +1,6 @@
 # Placement: port buffers, timing-driven global placement, repair, legalization
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/repair.tcl
 
 read_views slow
 read_db $build_dir/floorplan.odb
@@ -11,6 +12,10 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 # checkpoint for looking at the placement before repair
 write_db $build_dir/place_global.odb
+
+# scan chains by location, ahead of repair so that it buffers the scan nets
+set scan_buffers_added 0
+source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ties beside their loads
@@ -19,7 +24,7 @@ split_ties 16
 estimate_parasitics -placement
 
 # electrical and setup repair on placement parasitics
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
 
 if { [file exists $flow_dir/$level/spares.tcl] } {

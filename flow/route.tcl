@@ -1,5 +1,6 @@
 # Routing: global route with repair, detailed route, antennas and fill
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/repair.tcl
 source $flow_dir/$level/clock.tcl
 
 read_views {slow fast}
@@ -63,12 +64,13 @@ estimate_parasitics -global_routing
 set global_figures [corner_figures]
 puts "global route: $overflow overflowing gcells; $global_figures"
 
-# Repair on global-route parasitics, rerouting only what moved. Placement
-# and the tree already repaired slew and capacitance, and repair_design here
-# spent minutes a net on the estimates, so only the figures are reported.
+# Repair on global-route parasitics, rerouting only what moved. In run 12
+# repair_design here spent minutes a net, on the scan-enable tie nets that
+# the stitch has since removed.
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/route_global_electrical.txt
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

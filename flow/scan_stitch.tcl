@@ -4,6 +4,14 @@ set db [ord::get_db]
 set chain_count 8
 set shared_chains 7
 
+# At the top, the chains continue into the dispatch, then the walkers (RTL)
+set partition_chain_start NULL
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "dispatch" } {
+    set partition_chain_start $inst
+  }
+}
+
 # Clock port behind a clock pin. The port of each net is kept, since a
 # gated clock net has thousands of pins to search for its driver.
 proc clock_port { iterm } {
@@ -181,6 +189,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan: chain $chain has no flops"
   }
   set pin [$scan_in getBBox]
+  # At the top, chain k runs from scan_in[k] through the top's flops into
+  # the dispatch's scan_in[k], whose net (behind the port buffer) starts it.
+  if { $partition_chain_start ne "NULL" } {
+    set sink [$partition_chain_start findITerm "scan_in\[$chain\]"]
+    if { $sink eq "NULL" || [$sink getNet] eq "NULL" } {
+      error "scan: no net on [$partition_chain_start getName]/scan_in\[$chain\]"
+    }
+  }
   set order [chain_order $members($chain) \
     [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
   set tail 0
@@ -195,7 +211,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # SI from scan_in or the previous QN
-  set source [$scan_in getNet]
+  if { $partition_chain_start ne "NULL" } {
+    set source [$sink getNet]
+    $sink disconnect
+  } else {
+    set source [$scan_in getNet]
+  }
   set old_nets {}
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -213,35 +234,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # last QN to the scan_out buffer, or a new one beside the port
-  set out_net [$scan_out getNet]
-  set buffer NULL
-  foreach iterm [$out_net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-      set buffer [$iterm getInst]
-    }
-  }
-  if { $buffer eq "NULL" } {
+  if { $partition_chain_start ne "NULL" } {
+    # last QN to the partition's scan_in
+    $sink connect $source
+    set end_box [$sink getBBox]
+  } else {
+    # last QN to the scan_out buffer, or a new one beside the port
+    set out_net [$scan_out getNet]
+    set buffer NULL
     foreach iterm [$out_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend old_nets $out_net
-        $iterm disconnect
+      if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set buffer [$iterm getInst]
       }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $::min_buffer 0]] "scan_out_buffer$chain"]
-    [$buffer findITerm [lindex $::min_buffer 2]] connect $out_net
-    set box [$scan_out getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set ::scan_buffers_added 1
+    if { $buffer eq "NULL" } {
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend old_nets $out_net
+          $iterm disconnect
+        }
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster [lindex $::min_buffer 0]] "scan_out_buffer$chain"]
+      [$buffer findITerm [lindex $::min_buffer 2]] connect $out_net
+      set box [$scan_out getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set ::scan_buffers_added 1
+    }
+    set buffer_in [$buffer findITerm [lindex $::min_buffer 1]]
+    set old [$buffer_in getNet]
+    if { $old ne "NULL" } {
+      lappend old_nets $old
+      $buffer_in disconnect
+    }
+    $buffer_in connect $source
+    set end_box [$buffer getBBox]
   }
-  set buffer_in [$buffer findITerm [lindex $::min_buffer 1]]
-  set old [$buffer_in getNet]
-  if { $old ne "NULL" } {
-    lappend old_nets $old
-    $buffer_in disconnect
-  }
-  $buffer_in connect $source
 
   # ties left with no load
   foreach net [lsort -unique $old_nets] {
@@ -264,7 +292,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # scan wire, Manhattan, from pin to pin
-  lassign [center $buffer] x y
+  set x [expr {([$end_box xMin] + [$end_box xMax]) / 2}]
+  set y [expr {([$end_box yMin] + [$end_box yMax]) / 2}]
   set wire [expr {abs([lindex [center [lindex $order end]] 0] - $x) + \
     abs([lindex [center [lindex $order end]] 1] - $y)}]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]

@@ -256,6 +256,7 @@ module dispatch
   dispatch_reorder_buffer u_reorder0 (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .tag_write(pipe0_req_ready),
     .allocate(accept[0]),
     .tag(pipe0_req_tag),
@@ -272,6 +273,7 @@ module dispatch
   dispatch_reorder_buffer u_reorder1 (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .tag_write(pipe1_req_ready),
     .allocate(accept[1]),
     .tag(pipe1_req_tag),
@@ -288,6 +290,7 @@ module dispatch
   dispatch_reorder_buffer u_reorder2 (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .tag_write(pipe2_req_ready),
     .allocate(accept[2]),
     .tag(pipe2_req_tag),
@@ -304,6 +307,7 @@ module dispatch
   dispatch_reorder_buffer u_reorder3 (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .tag_write(pipe3_req_ready),
     .allocate(accept[3]),
     .tag(pipe3_req_tag),

@@ -4,11 +4,14 @@
 // into a two-entry output queue (the result register and the entry behind it),
 // so the late result ready only chooses between those two. An answer for the
 // oldest slot goes straight into that queue, on the edge it would be written.
+// The next-hop array, the bulk of the buffer, is clocked through a gate that
+// opens only while an answer arrives, so an idle pipe does not clock it.
 module dispatch_reorder_buffer
   import gimli_pkg::*;
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic tag_write,
   input  logic allocate,
@@ -47,6 +50,8 @@ module dispatch_reorder_buffer
   logic next_valid;
   logic [NEXTHOP_BITS-1:0] next_nexthop;
   logic [TAG_BITS-1:0] next_tag;
+  logic answering;
+  logic answer_clk;
 
   // allocation
   // Separate counts of allocated and retired slots keep the late allocate and
@@ -94,7 +99,17 @@ module dispatch_reorder_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // next-hop array on its own gate
+  assign answering = |answer_valid;
+
+  clock_gate answer_gate (
+    .clk(clk),
+    .enable(answering),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     for (int i = 0; i < ROB_DEPTH; i++) begin
       if (written[i]) begin
         nexthops[i] <= written_nexthop[i];

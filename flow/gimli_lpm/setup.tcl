@@ -24,11 +24,9 @@ set min_layer M2
 set max_layer M7
 set power_grid $flow_dir/gimli_lpm/power.tcl
 
-# The walkers' scan_out is tied low until the chains are stitched, so
-# their abstracts have no arc to it and the top's scan_out has no path. The
-# partitions' reset pins are bounded by the set_max_delay from rst_n and
+# The partitions' reset pins are bounded by the set_max_delay from rst_n and
 # ring_rst_n (report_checks times them), but check_setup still lists them.
-set known_unconstrained {scan_out* u_*/rst_n u_*/ring_rst_n}
+set known_unconstrained {u_*/rst_n u_*/ring_rst_n}
 
 # Placement. Repair aims 20 ps past zero, because the clock tree and
 # routing still cost slack after this stage (dispatch placed at exactly 0 ps

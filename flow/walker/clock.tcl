@@ -18,3 +18,7 @@ set hold_margin 10
 
 # The tree's wires stay on M4 and M5, which the estimate above assumes.
 set clock_min_layer M4
+
+# Leaf clusters at most 20 um across: the sparse ring_clk registers, in
+# clusters of the default 50 um, missed the 60 ps clock-pin slew (run 14).
+set cts_cluster_diameter 20
