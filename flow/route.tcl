@@ -64,13 +64,14 @@ estimate_parasitics -global_routing
 set global_figures [corner_figures]
 puts "global route: $overflow overflowing gcells; $global_figures"
 
-# Repair on global-route parasitics, rerouting only what moved. In run 12
-# repair_design here spent minutes a net, on the scan-enable tie nets that
-# the stitch has since removed.
+# Repair on global-route parasitics, rerouting only what moved.
+# repair_design here did not finish its first pass in 8 minutes (runs 12
+# and 22), with or without the scan inputs' tie nets, so slew and
+# capacitance are repaired with margin at placement and after the tree, and
+# only reported here.
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/route_global_electrical.txt
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

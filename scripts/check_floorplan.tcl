@@ -26,8 +26,10 @@ array set target {
   gimli_lpm,pins {pipe* west * south}
   gimli_lpm,macros {u_walker0 R0 u_walker1 R0 u_walker2 MX u_walker3 MX u_dispatch R0}
 }
+# A routed level must round to its target, as the sign-off targets script
+# (scripts/targets.py) judges it.
 set placed_margin {8 1}
-set routed_margin {2 2}
+set routed_margin {0.5 0.5}
 
 read_db $db_file
 set block [ord::get_db_block]

@@ -4,6 +4,14 @@ design = "designs/dispatch.json"
 # stage: the database that the layout checks read (-D stage=place while working)
 [vars]
 stage = "final"
+power_window = "workload"
+
+# Power and static drop over a window that the bench's workload run prints:
+# its steady state (power_window = "workload"), since the whole run is mostly
+# table loading at a quarter of the load, or its idle stretch ("idle").
+[power]
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
 
 [files]
 synth = "build/dispatch/synth.v"
