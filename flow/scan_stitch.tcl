@@ -180,6 +180,56 @@ proc may_end { inst } {
   return [expr {[lindex [sync_role [$inst getName]] 0] eq "none"}]
 }
 
+proc distance { a b } {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The chain as units (a synchronizer pair or one flop), with the segment
+# from unit j to the end reversed for the j that costs the least wire
+# between the last flop and the exit point.
+proc end_near { order exit_x exit_y } {
+  set units {}
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set inst [lindex $order $i]
+    set partner [lindex [sync_role [$inst getName]] 1]
+    set next [lindex $order [expr {$i + 1}]]
+    if { $partner ne {} && $next ne {} && [$next getName] eq $partner } {
+      lappend units [list $inst $next]
+      incr i
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set exit [list $exit_x $exit_y]
+  set last_unit [lindex $units end]
+  set best {}
+  set best_cost [distance [center [lindex $last_unit end]] $exit]
+  for {set j 1} {$j < [llength $units] - 1} {incr j} {
+    set unit [lindex $units $j]
+    if { [llength $unit] != 1 || ![may_end [lindex $unit 0]] } {
+      continue
+    }
+    set before [center [lindex [lindex $units [expr {$j - 1}]] end]]
+    set cost [expr {[distance $before [center [lindex $last_unit 0]]] \
+      - [distance $before [center [lindex $unit 0]]] + [distance [center [lindex $unit 0]] $exit]}]
+    if { $cost < $best_cost } {
+      set best $j
+      set best_cost $cost
+    }
+  }
+  if { $best eq {} } {
+    return $order
+  }
+  set result {}
+  foreach unit [lrange $units 0 [expr {$best - 1}]] {
+    lappend result {*}$unit
+  }
+  foreach unit [lreverse [lrange $units $best end]] {
+    lappend result {*}$unit
+  }
+  return $result
+}
+
 set removed_ties 0
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -209,6 +259,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { $tail > 0 } {
     set order [concat [lrange $order end-[expr {$tail - 1}] end] [lrange $order 0 end-$tail]]
   }
+
+  # End near the chain's exit. The nearest-neighbour order ends wherever the
+  # last flop lies, and in run 24 the walker's chain 6 ended far from its
+  # scan_out buffer (93 ps short at global route). One segment reversal puts
+  # the flop nearest the exit last; pairs of synchronizer stages reverse as
+  # units, so that each first stage still drives only its second stage's SI.
+  if { $partition_chain_start ne "NULL" } {
+    set exit_box [$sink getBBox]
+  } else {
+    set exit_box [$scan_out getBBox]
+  }
+  set order [end_near $order \
+    [expr {([$exit_box xMin] + [$exit_box xMax]) / 2}] [expr {([$exit_box yMin] + [$exit_box yMax]) / 2}]]
 
   # SI from scan_in or the previous QN
   if { $partition_chain_start ne "NULL" } {
