@@ -169,3 +169,54 @@ $(foreach l,$(LEVELS),$(if $(wildcard flow/$(l)/clock.tcl),$(eval $(call handoff
 
 .PHONY: handoff
 handoff: $(addsuffix -handoff,$(LEVELS))
+
+# Sign-off from a clean checkout: every level to GDS and its hand-off views,
+# the command's full run at each level (partitions first, since the top's
+# levels check reads their runs in build/signoff/NAME), then the project's
+# own checks. Every check runs even when an earlier one fails; the last lines
+# list the verdicts, and make fails when any own check failed or any level
+# is not PASS or OPEN.
+OWN := build/signoff/own
+OWN_CHECKS := scan-walker scan-dispatch scan-gimli_lpm xprop flat targets idle
+
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS)) $(addprefix own-,$(OWN_CHECKS))
+signoff: handoff
+	@rm -rf $(OWN) && mkdir -p $(OWN)
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1; then \
+	    echo "own check $$check: PASS" | tee -a $(OWN)/verdicts.txt; \
+	  else \
+	    echo "own check $$check: FAIL (build/signoff/own/$$check.log)" | tee -a $(OWN)/verdicts.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* --record
+
+# scan shift through every chain of a level (at the top, through the
+# partitions' chains too)
+own-scan-%:
+	$(PYTHON) scripts/scan_flush.py $* build/$*/final.odb build/$*/reports/scan_chains.txt $(OWN)/scan-$*
+
+own-xprop:
+	scripts/xprop_check.sh
+
+# flat timing of the whole engine from the sign-off runs' netlists and
+# parasitics
+own-flat:
+	FLAT_OUT=$(OWN)/flat scripts/flat_timing.sh
+
+own-targets:
+	$(PYTHON) scripts/targets.py build/signoff/walker build/signoff/dispatch build/signoff/gimli_lpm
+
+own-idle:
+	$(PYTHON) scripts/idle_power.py --run --out $(OWN)/idle
+
+# feed points of the top's mesh under the bump pads, for the sign-off drop
+# check (generated, committed)
+.PHONY: bump-sources
+bump-sources: gimli_lpm-floorplan
+	openroad -exit -no_init -no_splash scripts/bump_sources.tcl

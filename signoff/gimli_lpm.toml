@@ -1,4 +1,4 @@
-include = ["signoff/gimli_lpm.limits.toml", "signoff/gimli_lpm.timing.toml"]
+include = ["signoff/gimli_lpm.limits.toml", "signoff/gimli_lpm.timing.toml", "signoff/gimli_lpm.power.toml"]
 design = "design.json"
 
 # stage: the database that the layout checks read (-D stage=place while working)
