@@ -199,7 +199,8 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # scan shift through every chain of a level (at the top, through the
 # partitions' chains too)
 own-scan-%:
-	$(PYTHON) scripts/scan_flush.py $* build/$*/final.odb build/$*/reports/scan_chains.txt $(OWN)/scan-$*
+	$(PYTHON) scripts/scan_flush.py $* build/$*/final.odb build/$*/reports/scan_chains.txt $(OWN)/scan-$* \
+	  $(if $(filter $*,$(PARTITIONS)),,--walker-db build/walker/final.odb --dispatch-db build/dispatch/final.odb)
 
 own-xprop:
 	scripts/xprop_check.sh
