@@ -68,11 +68,16 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
-# SRAM clock pins on the nearest leaf buffer of their own branch
+# SRAM clock pins, each on a buffer of its own beside the nearest leaf
+# buffer of its branch and driven from that buffer's input, so that it is
+# clocked like the leaf's registers. Hung on the leaf net itself (run 25),
+# a pin 38 um away put a 125 ps wire and 378 ps of slew on that leaf's
+# registers once routed, and both SRAMs it clocked missed hold by 65 ps.
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm net_name
   set pin_box [$iterm getBBox]
-  set best_net NULL
+  set best_driver NULL
   set best_distance 1e12
   foreach leaf [clock_leaves [$block findNet $net_name]] {
     set leaf_net [lindex $leaf 0]
@@ -82,15 +87,35 @@ foreach entry $sram_clocks {
         set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
         if { $distance < $best_distance } {
           set best_distance $distance
-          set best_net $leaf_net
+          set best_driver $driver
         }
       }
     }
   }
-  $iterm connect $best_net
-  puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [$best_net getName] [expr {$best_distance / 1000.0}]]
+  if { $best_driver eq "NULL" } {
+    error "no leaf of [$iterm getInst] clock branch $net_name"
+  }
+  set leaf_buffer [$best_driver getInst]
+  if { [regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
+    set feed [[$leaf_buffer findITerm A] getNet]
+  } else {
+    set feed [$best_driver getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] \
+    sram_clock_buffer_$sram_index]
+  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  puts [format "%s clock on %s beside %s, %.1f um from the pin" [[$iterm getInst] getName] \
+    [$buffer getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
 }
+detailed_placement
 
 # The tree's dummy loads join the branch, so only lost sinks count.
 if { $gate ne "NULL" } {
