@@ -64,19 +64,20 @@ estimate_parasitics -global_routing
 set global_figures [corner_figures]
 puts "global route: $overflow overflowing gcells; $global_figures"
 
-# Repair on global-route parasitics, rerouting only what moved.
+# Repair on global-route parasitics, then the whole global route again.
 # repair_design here did not finish its first pass in 8 minutes (runs 12
 # and 22), with or without the scan inputs' tie nets, so slew and
 # capacitance are repaired with margin at placement and after the tree, and
-# only reported here.
+# only reported here. Inside an incremental global route, hold repair of 127
+# walker endpoints had not finished in 30 minutes (run 26); outside it, it
+# took 3 minutes, and the second global route 33 s.
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/route_global_electrical.txt
-global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+global_route -allow_congestion -congestion_report_file $congestion
 set overflow [overflow_count $congestion]
 estimate_parasitics -global_routing
 set repaired_figures [corner_figures]
