@@ -121,8 +121,8 @@ ci-walker: walker-check
 SIGNOFF_CORES ?= 6
 CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(LEVELS)))
 
-.PHONY: ci ci-configs ci-model ci-bench ci-xprop ci-early
-ci: ci-configs ci-model ci-bench ci-xprop ci-walker ci-early
+.PHONY: ci ci-configs ci-model ci-bench ci-xprop ci-early ci-scan
+ci: ci-configs ci-model ci-bench ci-xprop ci-walker ci-scan ci-early
 
 ci-configs:
 	@for config in $(CONFIGS) signoff/*.limits.toml; do signoff validate $$config || exit 1; done
@@ -138,6 +138,10 @@ ci-bench:
 # no control output unknown after reset, in a four-state simulation
 ci-xprop:
 	scripts/xprop_check.sh
+
+# scan shift through every chain of the placed walker
+ci-scan: ci-walker
+	$(PYTHON) scripts/scan_flush.py walker build/walker/place.odb build/walker/reports/scan_chains.txt build/scan/ci-walker
 
 # constraints and taps of every level, on the placed walker and on the
 # synthesized netlists of the others

@@ -75,10 +75,13 @@ every CI landing.
      - Gating a station or reorder slot by its own valid either captures a
        transfer on every later edge or never clocks an empty slot.
      - high
-     - Stations and reorder buffers have no clock gates. Only the walker's
-       root gate exists.
-     - ``test=idle_gaps`` (isolated lookups through every station) and the
-       mutant runs.
+     - Only payload registers are gated, by their incoming write enable:
+       each reorder buffer's next-hop array by any answer for its pipe.
+       Valids, done flags and pointers stay on the ungated clock, and the
+       stations have no gate.
+     - ``test=idle_gaps`` (isolated lookups through every station),
+       ``test=rewrite`` (a next hop rewritten and read back) and the mutant
+       runs, on the gated RTL (run 22).
    * - R7
      - The stock SRAM models OR each write into the old word, so a rewritten
        next hop reads back wrong and unwritten bits read X.
