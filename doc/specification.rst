@@ -382,3 +382,14 @@ Run               What it shows
 
 The partitions are tested where they stand, by the top's bench. Mutants of the
 RTL are drawn and run against all ten runs in every CI landing.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 00ffacc (2026-12-20), after the first full
+pass through routing and sign-off. Its last change before the freeze was
+the reorder buffers' next-hop gate (clock gating, above). From here on, an
+RTL change needs a reason from a sign-off or run report, a review row or a
+failing test, named in its commit and in the runs record, and the bench,
+coverage and mutants are rerun with it. The owner override is the one
+change that is planned, as an ECO on the frozen design.

@@ -22,3 +22,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 12,walker,route (0.2 adjustment; global-route parasitics),6.7,0.0,5.2,0 gcells,0,,,12-walker-route.rst
 13,walker,final (extracted; hold is the worse corner; 12 data slew misses),9.7,0.0,1.8,0 gcells,0,,,13-walker-final.rst
 14,walker,final; sign-off timing layout logic decks: 18 pass, clocks electrical structure fail,7.7,0.0,1.8,0,0,2976.5,51.6,14-walker-first-signoff.rst
+22,walker,global route (repair_design on global-route parasitics stopped after 8 min),-63.9,-63.9,-57.9,0 gcells,,,,22-partitions-to-routing.rst
+22,dispatch,cts (stopped for the reorder-buffer gate),-8.7,-396.1,-20.9,,,,,22-partitions-to-routing.rst
+24,walker,global route (chain 6 ends far from scan_out; stopped),-63.4,-63.4,-10.4,0 gcells,,,,22-partitions-to-routing.rst
+24,dispatch,cts with the reorder-buffer gate (placement parasitics),6.6,0.0,7.7,,,4507.3,52.3,22-partitions-to-routing.rst
+25,walker,global route (SRAM clocks on a leaf net; hold repair stopped after 30 min),7.9,0.0,-87.2,0 gcells,,,,22-partitions-to-routing.rst
+26,walker,global route (incremental hold repair stopped after 10 min),11.4,0.0,-42.6,0 gcells,,,,22-partitions-to-routing.rst
+26,dispatch,global route after repair (stopped for the route-stage change),-2.9,-11.5,5.9,0 gcells,,,,22-partitions-to-routing.rst
