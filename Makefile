@@ -94,7 +94,7 @@ gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 # Clock tree, routing and the final database of a level that has its clock
 # settings (flow/LEVEL/clock.tcl)
 define closing_rules
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(1)-place
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) cts cts.odb -- \
 	  build/$(1)/place.key flow/cts.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
@@ -105,9 +105,15 @@ $(1)-route: $(1)-cts
 	  build/$(1)/cts.key flow/route.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
-$(1)-final: $(1)-route
+# ECO on the routed database: slew and hold on extracted parasitics
+$(1)-eco: $(1)-route
+	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) eco eco.odb -- \
+	  build/$(1)/route.key flow/eco.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  $(call level_setup,$(1)) $(call sdc_files,$(1))
+
+$(1)-final: $(1)-eco
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) final "final.odb final.gds" -- \
-	  build/$(1)/route.key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  build/$(1)/eco.key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 endef
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/clock.tcl
 
 read_views {slow fast}
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 
