@@ -92,7 +92,11 @@ $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 
 # Clock tree, routing and the final database of a level that has its clock
-# settings (flow/LEVEL/clock.tcl)
+# settings (flow/LEVEL/clock.tcl). The final database comes from the eco
+# stage where a level's routed database needs repair on extracted
+# parasitics (ECO_LEVELS), else from the route stage.
+ECO_LEVELS := walker dispatch
+final_from = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 define closing_rules
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(1)-place
@@ -111,9 +115,10 @@ $(1)-eco: $(1)-route
 	  build/$(1)/route.key flow/eco.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
-$(1)-final: $(1)-eco
-	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) final "final.odb final.gds" -- \
-	  build/$(1)/eco.key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
+$(1)-final: $(1)-$(call final_from,$(1))
+	@FLOW_SDC=$(call flow_sdc,$(1)) FINAL_FROM=$(call final_from,$(1)) NUM_CORES=$(cores_$(1)) \
+	  $(STAGE) $(1) final "final.odb final.gds" -- \
+	  build/$(1)/$(call final_from,$(1)).key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 endef
 

@@ -1,9 +1,10 @@
-# Final database, extracted timing at both corners and the merged GDS
+# Final database, extracted timing at both corners and the merged GDS, from
+# the eco or the route stage (FINAL_FROM)
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/clock.tcl
 
 read_views {slow fast}
-read_db $build_dir/eco.odb
+read_db $build_dir/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_constraints
 
