@@ -93,9 +93,11 @@ gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 
 # Clock tree, routing and the final database of a level that has its clock
 # settings (flow/LEVEL/clock.tcl). The final database comes from the eco
-# stage where a level's routed database needs repair on extracted
-# parasitics (ECO_LEVELS), else from the route stage.
-ECO_LEVELS := walker dispatch
+# stage for the levels in ECO_LEVELS, else from the route stage. No level
+# takes the eco stage yet: in run 28 its detailed route rerouted every net
+# of both partitions over their old wires (1.2 million markers after the
+# first pass on the dispatch) and was stopped.
+ECO_LEVELS :=
 final_from = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 define closing_rules
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
