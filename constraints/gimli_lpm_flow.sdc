@@ -5,8 +5,11 @@ source constraints/gimli_lpm_ports.sdc
 
 # scan_en is held through whole shift and capture phases. It gets a clock
 # here only so that it is constrained, and a zero delay keeps the resizer
-# from building its tree for speed.
-set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+# from building its tree for speed. Its latest arrival counts from the clock
+# port, not from the registers' mean arrival, which the top's tree puts about
+# 600 ps after the port to meet the partitions' insertion delay (run 30);
+# its earliest stays at the mean arrival, like every other input's.
+set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # With scan_en free, it reaches the ring_clk scan flops of ring control and

@@ -141,6 +141,14 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# A level with hardened partitions balances their clock pins by hand
+# (balance_partition_clocks in its flow/LEVEL/clock.tcl).
+if { [info procs balance_partition_clocks] ne {} } {
+  balance_partition_clocks
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set reports $build_dir/reports
 proc corner_figures { } {
   set figures {}

@@ -19,3 +19,75 @@ set clock_min_layer M4
 
 # Leaf clusters at most 20 um across, as in the partitions
 set cts_cluster_diameter 20
+
+# Partition clock pins by hand. The tree builder met the walkers' insertion
+# delay (326 ps at SS in their views) with a chain ahead of the top's
+# registers, but left the dispatch's clock pin 120 ps early for its 223 ps,
+# and drove the walker pins over long wires (286 ps of slew at
+# u_walker3/clk), run 30. Each partition clock pin now gets a chain of
+# BUFx12 beside it, one at least, long enough to bring the pin to the mean
+# arrival of the top's registers on that clock less the insertion delay that
+# the partition's slow view gives.
+set partition_delay_buffer BUFx12_ASAP7_75t_L
+# one such buffer with a light load at SS, from the tree's own delay chain
+set partition_delay_step 23.5
+
+# max_clock_tree_path of a clock pin in a partition's slow view, in ps
+proc view_insertion { cell pin } {
+  set channel [open [file join [file dirname $::build_dir] $cell ${cell}_slow.lib]]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first "max_clock_tree_path" $text $start]
+  if { $start < 0 || $arc < 0 || ![regexp -start $arc {values\("([0-9.]+)"\)} $text -> value] } {
+    error "no max_clock_tree_path for $cell/$pin in its slow view"
+  }
+  return $value
+}
+
+proc balance_partition_clocks { } {
+  global partition_delay_buffer partition_delay_step
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $partition_delay_buffer]
+  set index 0
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { ![[$inst getMaster] isBlock] } {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      error "no top register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set cell [[$inst getMaster] getName]
+      set iterm [$inst findITerm $clock]
+      set now [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]
+      set target [expr {$mean - [view_insertion $cell $clock]}]
+      set count [expr {max(1, round(($target - $now) / $partition_delay_step))}]
+      set net [$iterm getNet]
+      $iterm disconnect
+      set box [$iterm getBBox]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block $master partition_clock_buffer_$index]
+        set next [odb::dbNet_create $block partition_clock_$index]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net $next
+        incr index
+      }
+      $iterm connect $net
+      puts [format "%s/%s at %.1f ps, target %.1f ps (registers' mean %.1f, view %.1f): %d buffers" \
+        [$inst getName] $clock $now $target $mean [expr {$mean - $target}] $count]
+    }
+  }
+}
