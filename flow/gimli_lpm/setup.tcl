@@ -26,7 +26,10 @@ set power_grid $flow_dir/gimli_lpm/power.tcl
 
 # The partitions' reset pins are bounded by the set_max_delay from rst_n and
 # ring_rst_n (report_checks times them), but check_setup still lists them.
-set known_unconstrained {u_*/rst_n u_*/ring_rst_n}
+# scan_en has no input delay in the flow's constraints (see them), so its
+# loads, the scan enables of the top's flops and the partitions' scan_en
+# pins, are listed too.
+set known_unconstrained {u_*/rst_n u_*/ring_rst_n */SE u_*/scan_en}
 
 # Placement. Repair aims 20 ps past zero, because the clock tree and
 # routing still cost slack after this stage (dispatch placed at exactly 0 ps
