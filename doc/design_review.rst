@@ -39,8 +39,9 @@ every CI landing.
      - The enable includes a pending write and the grant window, and the
        gate's test enable is ``scan_en``.
      - ``test=idle_load`` (load into idle walkers, core reset while idle and
-       a lookup after it). The scan flush through every chain comes with chain
-       stitching.
+       a lookup after it), and the scan flush through every chain of the
+       routed walker and of the whole engine, whose gated flops shift with
+       ``scan_en`` (run 35).
    * - R3
      - A core reset alone could lose a table write that the station had
        already freed, and a frame arriving during a core reset could change the
@@ -104,17 +105,19 @@ every CI landing.
      - high
      - 2.5% for the top and 0.5% for each partition, with the top fed along
        the M9 straps under each pad.
-     - The sign-off drop check at every level (the routed walker: 0.21%
-       against its 0.5%, run 14) and the project's sum of the top's and each
-       partition's drop against 3%.
+     - The sign-off drop check at every level, over the workload's steady
+       state, and the project's sum of the top's and each partition's drop
+       against 3% (runs 33 and 35). Both partitions miss their 0.5% there
+       (walker 1.00%, dispatch 0.98%), which stands open.
    * - R10
      - A clock-gate enable register ahead of the root gate clocks 180 to 290
        ps before the leaves, against 30 ps allowed at port registers.
      - high
      - Every register on a port path, the enable register included, is a
        balanced leaf of the tree.
-     - The sign-off clock check of ``walker`` at every corner: port skew
-       18.6 ps against 30 ps on the routed walker (run 14).
+     - The sign-off clock check of each partition at every corner, and the
+       project's port-skew check against 30 ps: walker 15.9 ps, dispatch
+       24.3 ps, routed (run 33).
    * - S1
      - An asynchronous reset assertion reaches synchronous logic at any point
        in the cycle: a table write's address register can clear before the

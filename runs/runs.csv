@@ -29,3 +29,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 25,walker,global route (SRAM clocks on a leaf net; hold repair stopped after 30 min),7.9,0.0,-87.2,0 gcells,,,,22-partitions-to-routing.rst
 26,walker,global route (incremental hold repair stopped after 10 min),11.4,0.0,-42.6,0 gcells,,,,22-partitions-to-routing.rst
 26,dispatch,global route after repair (stopped for the route-stage change),-2.9,-11.5,5.9,0 gcells,,,,22-partitions-to-routing.rst
+27,walker,final (extracted; 13 slew misses; 2 SRAM hold misses at FF),16.3,0.0,-5.4,0 gcells,0,,,27-partitions-routed.rst
+27,dispatch,final (extracted),-1.8,-2.7,2.3,0 gcells,0,,,27-partitions-routed.rst
+28,walker,eco (detailed route rerouted every net; stopped),,,,,414925 at 80% of pass 0,,,27-partitions-routed.rst
+28,dispatch,eco (detailed route rerouted every net; stopped),,,,,1207677 after pass 0,,,27-partitions-routed.rst
+30,gimli_lpm,cts (stock tree; dispatch pin 120 ps early; scan_en bound),-341.1,-5891.4,9.9,,,,,30-top-clock-and-routing.rst
+31,gimli_lpm,cts with partition pins balanced (scan_en into ring_clk flops),-502.8,-42625.3,8.8,,,,,30-top-clock-and-routing.rst
+32,gimli_lpm,global route (scan_en into walker clk scan flops; stopped),-42.1,-78.4,7.9,0 gcells,,,,30-top-clock-and-routing.rst
