@@ -28,14 +28,13 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # Scan, chains 0 to 6 on clk and chain 7 on ring_clk. The tester shifts at
 # 10 ns, but the scan inputs of the flops keep their setup check in the
-# functional mode, so the tester gets 300 ps at the scan inputs, and 150 ps
-# at the clk scan outputs: the last hop out of walker 3 crosses the die to
-# the south edge, about 300 um of wire (run 30).
+# functional mode, so the tester gets 300 ps, and the first hop into dispatch
+# and the last hop out of the top's own flops still fit in a core cycle.
 set_input_delay {*}$core_clock -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$ring_clock -max 300 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_clock -max 150 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$ring_clock -max 300 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]

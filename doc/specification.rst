@@ -207,8 +207,11 @@ its value through both resets like the tables. A seed change is made with
 traffic stopped and is followed by a table reload.
 
 Scan uses muxed-D flops. Each partition has eight chains, chain 7 holding the
-``ring_clk`` registers so that no chain mixes clocks. The top concatenates
-chain *k* of the top, ``dispatch`` and walkers 0 to 3 into top chain *k*. Every
+``ring_clk`` registers so that no chain mixes clocks. Top chain *k* runs
+from ``scan_in[k]`` through chain *k* of ``dispatch`` and of walkers 0 to 3,
+as the RTL wires them, and then through the top's own chain *k* to
+``scan_out[k]``, so that stitching changes no partition pin of the
+synthesized netlist. Every
 clock gate, the walker's root gate and the reorder buffers' gates, takes
 ``scan_en`` as its test enable, so every gated flop shifts.
 

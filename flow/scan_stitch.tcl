@@ -4,11 +4,14 @@ set db [ord::get_db]
 set chain_count 8
 set shared_chains 7
 
-# At the top, the chains continue into the dispatch, then the walkers (RTL)
-set partition_chain_start NULL
+# A top's chain k already runs, in the RTL, from scan_in[k] through the
+# partitions to the net that the last partition drives into the scan_out[k]
+# port buffer. The top's own flops go between that net and the buffer, so
+# that no partition pin changes from the synthesized netlist.
+set top_level 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "dispatch" } {
-    set partition_chain_start $inst
+  if { [[$inst getMaster] isBlock] && ![regexp {^fakeram} [[$inst getMaster] getName]] } {
+    set top_level 1
   }
 }
 
@@ -239,12 +242,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan: chain $chain has no flops"
   }
   set pin [$scan_in getBBox]
-  # At the top, chain k runs from scan_in[k] through the top's flops into
-  # the dispatch's scan_in[k], whose net (behind the port buffer) starts it.
-  if { $partition_chain_start ne "NULL" } {
-    set sink [$partition_chain_start findITerm "scan_in\[$chain\]"]
-    if { $sink eq "NULL" || [$sink getNet] eq "NULL" } {
-      error "scan: no net on [$partition_chain_start getName]/scan_in\[$chain\]"
+  # At the top, the chain starts on the last partition's scan_out pin.
+  if { $top_level } {
+    set entry_net NULL
+    foreach iterm [[$scan_out getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set entry_net [[[$iterm getInst] findITerm [lindex $::min_buffer 1]] getNet]
+      }
+    }
+    if { $entry_net eq "NULL" } {
+      error "scan: no port buffer on scan_out\[$chain\]"
+    }
+    foreach iterm [$entry_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        if { ![[[$iterm getInst] getMaster] isBlock] } {
+          error "scan: scan_out\[$chain\] is driven by [[$iterm getInst] getName], no partition"
+        }
+        set pin [$iterm getBBox]
+      }
     }
   }
   set order [chain_order $members($chain) \
@@ -265,18 +280,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # scan_out buffer (93 ps short at global route). One segment reversal puts
   # the flop nearest the exit last; pairs of synchronizer stages reverse as
   # units, so that each first stage still drives only its second stage's SI.
-  if { $partition_chain_start ne "NULL" } {
-    set exit_box [$sink getBBox]
-  } else {
-    set exit_box [$scan_out getBBox]
-  }
+  set exit_box [$scan_out getBBox]
   set order [end_near $order \
     [expr {([$exit_box xMin] + [$exit_box xMax]) / 2}] [expr {([$exit_box yMin] + [$exit_box yMax]) / 2}]]
 
-  # SI from scan_in or the previous QN
-  if { $partition_chain_start ne "NULL" } {
-    set source [$sink getNet]
-    $sink disconnect
+  # SI from scan_in, the last partition's scan_out, or the previous QN
+  if { $top_level } {
+    set source $entry_net
   } else {
     set source [$scan_in getNet]
   }
@@ -297,42 +307,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  if { $partition_chain_start ne "NULL" } {
-    # last QN to the partition's scan_in
-    $sink connect $source
-    set end_box [$sink getBBox]
-  } else {
-    # last QN to the scan_out buffer, or a new one beside the port
-    set out_net [$scan_out getNet]
-    set buffer NULL
-    foreach iterm [$out_net getITerms] {
-      if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-        set buffer [$iterm getInst]
-      }
+  # last QN to the scan_out buffer, or a new one beside the port
+  set out_net [$scan_out getNet]
+  set buffer NULL
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set buffer [$iterm getInst]
     }
-    if { $buffer eq "NULL" } {
-      foreach iterm [$out_net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          lappend old_nets $out_net
-          $iterm disconnect
-        }
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster [lindex $::min_buffer 0]] "scan_out_buffer$chain"]
-      [$buffer findITerm [lindex $::min_buffer 2]] connect $out_net
-      set box [$scan_out getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      set ::scan_buffers_added 1
-    }
-    set buffer_in [$buffer findITerm [lindex $::min_buffer 1]]
-    set old [$buffer_in getNet]
-    if { $old ne "NULL" } {
-      lappend old_nets $old
-      $buffer_in disconnect
-    }
-    $buffer_in connect $source
-    set end_box [$buffer getBBox]
   }
+  if { $buffer eq "NULL" } {
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend old_nets $out_net
+        $iterm disconnect
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $::min_buffer 0]] "scan_out_buffer$chain"]
+    [$buffer findITerm [lindex $::min_buffer 2]] connect $out_net
+    set box [$scan_out getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set ::scan_buffers_added 1
+  }
+  set buffer_in [$buffer findITerm [lindex $::min_buffer 1]]
+  set old [$buffer_in getNet]
+  if { $old ne "NULL" } {
+    lappend old_nets $old
+    $buffer_in disconnect
+  }
+  $buffer_in connect $source
+  set end_box [$buffer getBBox]
 
   # ties left with no load
   foreach net [lsort -unique $old_nets] {

@@ -519,8 +519,8 @@ def default_database(level):
     return place
 
 
-# The top's chain k runs from its scan_in[k] port through the top's own
-# flops, then the partitions in this order, to its scan_out[k] port.
+# The top's chain k runs from its scan_in[k] port through the partitions in
+# this order, then the top's own flops, to its scan_out[k] port.
 def check_top_traces(traces, flops, chains, partition_chains):
     for chain, (clock, length, inverting) in sorted(chains.items()):
         trace = traces[chain]
@@ -533,8 +533,8 @@ def check_top_traces(traces, flops, chains, partition_chains):
         for (instance, master, before, _), (_, level) in zip(trace["partitions"], TOP_PARTITIONS):
             if master != level:
                 fail(f"top chain {chain}: {instance} is a {master}, not a {level}")
-            if before != length:
-                fail(f"top chain {chain} has {before} top flops ahead of {instance}, {length} in the report")
+            if before != 0:
+                fail(f"top chain {chain} has {before} top flops ahead of {instance}, none in the order")
             if partition_chains[level][chain][0] != clock:
                 fail(f"top chain {chain} is clocked by {clock}, {instance}'s by {partition_chains[level][chain][0]}")
         if trace["length"] != length:
