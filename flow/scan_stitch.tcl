@@ -253,11 +253,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if { $entry_net eq "NULL" } {
       error "scan: no port buffer on scan_out\[$chain\]"
     }
+    # the driver: the last partition's pin, or a buffer that placement put
+    # on its way to the port
     foreach iterm [$entry_net getITerms] {
       if { [$iterm isOutputSignal] } {
-        if { ![[[$iterm getInst] getMaster] isBlock] } {
-          error "scan: scan_out\[$chain\] is driven by [[$iterm getInst] getName], no partition"
-        }
         set pin [$iterm getBBox]
       }
     }
