@@ -210,14 +210,20 @@ signoff: handoff
 	done; \
 	exit $$status
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* --record
+define signoff_level_rule
+signoff-$(1):
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record
+endef
+$(foreach l,$(LEVELS),$(eval $(call signoff_level_rule,$(l))))
 
 # scan shift through every chain of a level (at the top, through the
 # partitions' chains too)
-own-scan-%:
-	$(PYTHON) scripts/scan_flush.py $* build/$*/final.odb build/$*/reports/scan_chains.txt $(OWN)/scan-$* \
-	  $(if $(filter $*,$(PARTITIONS)),,--walker-db build/walker/final.odb --dispatch-db build/dispatch/final.odb)
+define own_scan_rule
+own-scan-$(1):
+	$(PYTHON) scripts/scan_flush.py $(1) build/$(1)/final.odb build/$(1)/reports/scan_chains.txt $(OWN)/scan-$(1) \
+	  $(if $(filter $(1),$(PARTITIONS)),,--walker-db build/walker/final.odb --dispatch-db build/dispatch/final.odb)
+endef
+$(foreach l,$(LEVELS),$(eval $(call own_scan_rule,$(l))))
 
 own-xprop:
 	scripts/xprop_check.sh

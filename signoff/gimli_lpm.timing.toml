@@ -43,17 +43,18 @@ output_ns = [0.0, 0.3]
 
 # resets
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each raw reset clears only the two asynchronous flops of the top's reset synchronizer and goes on to the partitions, which synchronize it themselves"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 to = ["u_dispatch/rst_n", "u_dispatch/ring_rst_n", "u_walker0/rst_n", "u_walker0/ring_rst_n", "u_walker1/rst_n", "u_walker1/ring_rst_n", "u_walker2/rst_n", "u_walker2/ring_rst_n", "u_walker3/rst_n", "u_walker3/ring_rst_n"]
 modes = ["func"]
 reason = "each partition synchronizes both resets itself, with the same synchronizer as the top; its own crossing check verifies that the raw reset reaches only the clearing flops there (walker and dispatch sign-off, run 33)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset clears only the two asynchronous flops of the top's reset synchronizer and goes on to the partitions, which synchronize it themselves"
+
 
 [[crossing]]
 scheme = "other"
