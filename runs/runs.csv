@@ -36,3 +36,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 30,gimli_lpm,cts (stock tree; dispatch pin 120 ps early; scan_en bound),-341.1,-5891.4,9.9,,,,,30-top-clock-and-routing.rst
 31,gimli_lpm,cts with partition pins balanced (scan_en into ring_clk flops),-502.8,-42625.3,8.8,,,,,30-top-clock-and-routing.rst
 32,gimli_lpm,global route (scan_en into walker clk scan flops; stopped),-42.1,-78.4,7.9,0 gcells,,,,30-top-clock-and-routing.rst
+33,walker,final; full sign-off: FAIL (slack hold, ir, mutants; open clocks, electrical),10.9,0.0,-5.4,0,0,2943.5,51.4,33-partition-signoff.rst
+33,dispatch,final; full sign-off: FAIL (ir, mutants),1.1,0.0,2.3,0,0,4509.3,52.8,33-partition-signoff.rst
+34,gimli_lpm,final (extracted; scan_in hold at FF),53.3,0.0,-6.4,0 gcells,0,,,30-top-clock-and-routing.rst
+35,gimli_lpm,final of run 34; sign-off stopped (equiv and rtl on dispatch scan_in pins; scan_out budget),,,-3.9,,,,,37-top-signoff-and-own-checks.rst
+36,gimli_lpm,final (top flops after the partitions in each chain),38.6,0.0,-8.3,0 gcells,0,,,37-top-signoff-and-own-checks.rst

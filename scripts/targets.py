@@ -77,20 +77,23 @@ def leading_number(item, unit):
 
 
 def judged_database(folder, report):
-    """The routed database that the report judged, checked against the copy in its layout folder."""
+    """The routed database that the report judged, checked by its hash in the report's inputs.
+
+    The copy in the run's layout folder is an export of it, not a byte copy,
+    so the database itself is hashed."""
     odbs = [name for name in report["inputs"] if name.endswith(".odb")]
     if len(odbs) != 1:
         raise Missing(f"the report names {len(odbs)} databases among its inputs, and one is needed")
-    copy = folder / "layout" / "final.odb"
-    if not copy.is_file():
-        raise Missing(f"{copy} is missing")
+    database = ROOT / odbs[0]
+    if not database.is_file():
+        raise Missing(f"{database} is missing")
     digest = hashlib.sha256()
-    with copy.open("rb") as handle:
+    with database.open("rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     if digest.hexdigest() != report["inputs"][odbs[0]]:
-        raise Missing(f"{copy} is not the database {odbs[0]} that the report judged")
-    return odbs[0], copy
+        raise Missing(f"{odbs[0]} has changed since the report {folder} judged it")
+    return odbs[0], database
 
 
 def utilization(level, report):
