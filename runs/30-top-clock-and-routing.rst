@@ -71,4 +71,8 @@ Run 34
 The flow's skew figure counts the partition pins, which are meant to be
 early; the top's own registers are judged by the sign-off run (run 35).
 
-TOP_FINAL
+Its final stage read +53.3 ps at SS and hold -6.4 ps (SS) and -1.6 ps (FF),
+extracted, the hold misses from the ``scan_in`` ports into the top's own
+chain flops. Run 35, its sign-off, then found that the stitch's top-first
+order changed the dispatch's scan_in pins (run 37's record), and run 36
+rebuilt the top with the partitions first.

@@ -18,7 +18,24 @@ final databases of runs 29 and 36.
 Sign-off of the top
 -------------------
 
-TOP_TABLE
+Verdicts by check, as the run printed them (its pending list was read at its
+start, before the top's rows were added, so its misses print as FAIL)::
+
+    FAIL slack 32 of 36 items passed       hold -11.1 ps at FF, -1.2 ps at TT: scan_in[k] into u_dispatch/scan_in[k]
+    FAIL clocks 14 of 16 items passed      clock-pin slew 98.5 ps at TT on 10 ring_clk pins of ring control
+    FAIL crossings 3 of 5 items passed     the resets' entries in the order then committed (see below)
+    FAIL ir 0 of 2 items passed            5.56% on VDD, 5.38% on VSS against 2.5%, at u_walker3 (340.3, 44.3 um)
+    PASS lock electrical parasitics corners placement size structure design grid exceptions constrained
+         equiv sdc rtl routing macros bench gatesim power coverage mutants lvs
+    N/A  rebuilt frozen antenna
+
+Setup slack is +41.6 ps at SS in the functional mode and +394.8 ps in
+shift; hold is +18.3 ps at SS. The drop is fed at the 160 VDD and 180 VSS
+points under the bump pads. DRC had checked 16 of its 190 windows when this
+record was written, and it, levels, goals, faults and record had not
+printed; the run's verdict line was not reached. The windows done so far
+hold markers of the via AUX rules and LIG.S.4-5, which stock blocks also
+break, and M4.S.5 and M4.W.5 markers, which the run had not judged yet.
 
 Run 35, the sign-off of run 34's top, had also failed equivalence and the
 RTL match on the eight dispatch ``scan_in`` pins that the stitch had moved
@@ -82,6 +99,28 @@ for.
 Targets
 -------
 
-TARGETS_OUT
+``scripts/targets.py build/signoff/walker build/signoff/dispatch`` (the
+top's report was not written when this record was made, so the engine's
+items, the top's clock figures and the sum of drops were not judged by the
+script)::
+
+    FAIL utilization/walker 51.38% (target 52% +-0.5), cells, taps and macros over the core of build/walker/final.odb
+    PASS slvt/walker 0.12% of 20399 cells (at most 28%): SLVT 25, LVT 10994, RVT 9380
+    FAIL utilization/dispatch 52.80% (target 54% +-0.5), cells, taps and macros over the core of build/dispatch/final.odb
+    PASS slvt/dispatch 3.69% of 32862 cells (at most 28%): SLVT 1214, LVT 12572, RVT 19076
+    PASS port_skew/dispatch/func/FF/clk 24.3 ps (at most 30) from the mean arrival at port registers
+
+Every port-skew item passed at both partitions, every mode and corner
+(worst 15.9 ps walker, 24.3 ps dispatch). The top's cells counted by the
+script's own cell count on its final database: SLVT 20, LVT 2,026, RVT
+1,095 (0.6%). By hand from the figures above, the sum of the top's drop and a
+partition's is 6.6% (VDD, walker) against 3%.
+
+The script's database check first compared the sign-off run's exported
+layout copy with the input hash, which differs from the database for the
+dispatch; it now hashes the database itself, and fails on a report whose
+input hash was altered::
+
+    FAIL utilization/dispatch build/dispatch/final.odb has changed since the report /tmp/fakeT judged it
 
 Four-state reset check: ``XPROP PASS`` (``make own-xprop``).

@@ -1,0 +1,37 @@
+name,figure,value
+dispatch,bench_idle_from_ns,13125
+dispatch,bench_idle_to_ns,15011
+dispatch,bench_peak_lookups_per_kcycle,4000
+dispatch,bench_workload_from_ns,11966
+dispatch,bench_workload_to_ns,12909
+dispatch,cell_area_um2,4509.26
+dispatch,core_area_um2,11312.4
+dispatch,die_area_um2,11598.8
+dispatch,excepted_endpoints,756
+dispatch,exceptions,8
+dispatch,hold_slack_ns,0.002325
+dispatch,max_delays_ns,1.243
+dispatch,period_ns,0.943
+dispatch,power_mw,36.0357
+dispatch,setup_slack_ns,0.001097
+dispatch,synth_cells,31430
+dispatch,timed_endpoints,20158
+dispatch,wire_length_um,223221
+walker,bench_idle_from_ns,13125
+walker,bench_idle_to_ns,15011
+walker,bench_peak_lookups_per_kcycle,4000
+walker,bench_workload_from_ns,11966
+walker,bench_workload_to_ns,12909
+walker,cell_area_um2,2943.53
+walker,core_area_um2,14799.3
+walker,die_area_um2,15078.8
+walker,excepted_endpoints,2076
+walker,exceptions,8
+walker,hold_slack_ns,-0.005388
+walker,max_delays_ns,1.243
+walker,period_ns,0.943
+walker,power_mw,51.8567
+walker,setup_slack_ns,0.010929
+walker,synth_cells,19732
+walker,timed_endpoints,17496
+walker,wire_length_um,128779

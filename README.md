@@ -60,9 +60,12 @@ standard library.
 
 ## Targets
 
-Figures come from the sign-off runs of commit COMMIT_ID (the RTL as frozen at
-00ffacc): the partitions' full sign-off (run 33), the top's (run 37) and the
-project's own checks on the same databases (run 37). Records are in `runs/`.
+Figures come from these runs, all recorded in `runs/`: the partitions'
+databases built at commit 5821f9b (run 29) and their full sign-off (run 33);
+the top built at commit 9e1ed77 (run 36), its sign-off (run 37, every check
+but DRC) and the project's own checks on those databases (run 37). The RTL
+is the frozen RTL of commit 00ffacc throughout. Later commits change only
+documents, sign-off configuration order and the targets script.
 Timing is signed off with extracted parasitics and 5% OCV, setup at SS and
 hold at FF, in both modes. Paths that touch an SRAM rest on its typical-only
 view with a 10% derate and are estimates.
@@ -74,13 +77,13 @@ view with a 10% derate and are estimates.
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
 | Core clock, 943 ps: walker | setup at SS, hold at FF | +10.9 ps; hold **-5.4 ps** (2 SRAM address pins) | 33 |
 | Core clock: dispatch | setup at SS, hold at FF | +1.1 ps; hold +2.3 ps | 33 |
-| Core clock: top | setup at SS, hold at FF | TOP_SETUP; hold **TOP_HOLD** (scan_in into dispatch) | 37 |
+| Core clock: top | setup at SS, hold at FF | +41.6 ps; hold **-11.1 ps at FF** (scan_in into dispatch) | 37 |
 | Core clock: flat, whole engine | setup and hold, both modes | +39.9 ps at SS; hold **-11.4 ps** at FF (ports into dispatch, TNS -467 ps) | 37, own flat timing |
 | Utilization (routed) | walker 52%, dispatch 54% | **51.4%**, **52.8%** | 33 |
-| SLVT share | at most 28% | SLVT_FIGURES | 37, own targets |
+| SLVT share | at most 28% | walker 0.12%, dispatch 3.69%, top 0.64%; engine 1.1% of 117,599 cells | 37, own targets |
 | Port skew | 30 ps at port registers | walker 15.9 ps, dispatch 24.3 ps | 33 |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | **top TOP_IR, walker 1.00%, dispatch 0.98%** | 33, 37 |
-| Idle power | at most 15% of the workload's (standard cells, TT) | walker 7.6%, dispatch **35.1%**, engine ENGINE_IDLE | 33, 37, own idle power |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | **top 5.56%, walker 1.00%, dispatch 0.98%** | 33, 37 |
+| Idle power | at most 15% of the workload's (standard cells, TT) | walker 7.6%, dispatch **35.1%**, engine **16.1%** | 33, 37, own idle power |
 | Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | CI (top's draw) |
 | Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's own draw **22 of 30**; dispatch's **22 of 30, 12 of 20** | CI, 33 |
 | Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,430, 2,079 (synthesized) | 33, 37 |
@@ -104,7 +107,7 @@ Verdicts (each check's line is in the run's record):
 |---|---|---|---|
 | `walker` | FAIL | slack (hold at FF), ir, mutants; open: electrical (slew), clocks (clock-pin slew) | 33 |
 | `dispatch` | FAIL | ir, mutants | 33 |
-| `gimli_lpm` | TOP_VERDICT | TOP_FAILS | 37 |
+| `gimli_lpm` | not reached | slack (hold at FF from `scan_in` into dispatch), clocks (`ring_clk` clock-pin slew), ir; crossings failed with a superseded entry order and passes alone on the same database; drc was still running at landing (16 of its 190 windows done) and its verdict is not recorded | 37 |
 
 Closed:
 
