@@ -308,8 +308,12 @@ distances and on typical-only SRAM views with a 10% derate. They are
 replaced by the top's placed timing, and the flat timing of both levels
 checks the result.
 
-So far the constraints have passed the sign-off tool's early run on each
-level's synthesized netlist, which holds the SDCs to these budgets and to the
-specification's limits and checks that every exception has a reason and
-matches a path. Placed timing, the crossing check on a final netlist and flat
-timing have not run on them yet.
+The budgets were then kept through routing. On the routed levels (runs 33
+and 37), every partition meets setup and hold at its ports, and the top meets
+setup on every port path (+41.6 ps at SS) with hold missed only from its
+scan inputs into the dispatch (-11.1 ps at FF). Flat timing of the whole
+engine with each level's extracted parasitics (run 37) meets setup (+39.9 ps
+at SS) and misses hold by up to 11.4 ps at FF on the paths from the top's
+scan and pipe ports into the dispatch's first registers, 4 to 12 ps worse
+than the top's sign-off sees through the dispatch's view. Those port hold
+budgets (0 ps from the top's mean arrival) are the ones to revisit.
