@@ -24,7 +24,8 @@ self-test and checks that the generated test cases are current, runs the
 testbench, its coverage and its mutants through the sign-off command, runs
 the four-state reset check, takes `walker` through placement with the
 floorplan and scan checks and shifts its stitched chains, and runs the early
-sign-off (constraints and taps) on every level. It takes about 15 minutes.
+sign-off (constraints and taps) on every level. It took 16 minutes from a
+clean clone with an empty HOME on this stop's last code commit.
 
     make signoff            every level to GDS, its hand-off views, the sign-off
                             command at every level and the project's own checks
@@ -38,8 +39,10 @@ sign-off (constraints and taps) on every level. It takes about 15 minutes.
 A stage reruns only when the content of one of its inputs has changed, and
 each level's stages run with a pinned thread count (4 for the walker, 8 for
 the others). Build outputs go to `build/`, which is not part of the
-repository. A full build of every level to GDS takes about two hours on this
-machine, and a full sign-off of the three levels about one more.
+repository. On this machine a partition takes about 50 minutes from
+synthesis to GDS (the two side by side), the top 20 more, and a partition's
+full sign-off about 30 minutes; the top's sign-off DRC checks 190 windows,
+about two hours at the rate of run 37.
 
 The project's own checks, which `make signoff` runs after the sign-off
 command (`build/signoff/own/`):
