@@ -61,8 +61,9 @@ four instances)::
 
 Every net with a load is annotated (0 unannotated, 1,131 drivers without a
 load). The top's clock balance holds flat: at SS the registers' latencies
-are 535 to 618 ps at the top, 525 to 640 ps in the dispatch and 452 to 678 ps
-in the walkers. The hold misses are all on the ports into the dispatch's
+are 536.7 to 619.1 ps at the top, 523.0 to 637.9 ps in the dispatch and 437.7
+to 674.0 ps in the walkers, with means from 520.7 ps (walker 1) to 577.8 ps
+(dispatch). The hold misses are all on the ports into the dispatch's
 first registers (``scan_in[0]`` to ``u_reorder3/nexthops[31][11]``,
 -11.4 ps; ``pipe0_req_dest`` into ``u_lane0/in_dest``, -7.6 ps), 4 to 12 ps
 worse flat than the top's sign-off sees through the dispatch's view.

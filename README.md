@@ -99,10 +99,10 @@ choice of `QUEUE_DEPTH` (12).
 
 ## Status
 
-The first full pass is done: every level is routed to GDS (0 router
-violations) and has been through the whole sign-off in both modes, flat
-timing has run across both levels, and the RTL is frozen. No level is signed
-off yet.
+Most of the first full pass is done: every level is routed to GDS (0 router
+violations) and has been through the sign-off in both modes (the top's DRC
+unfinished, see below), flat timing has run across both levels, and the RTL
+is frozen. No level is signed off yet.
 
 Verdicts (each check's line is in the run's record):
 
@@ -126,12 +126,13 @@ Closed:
   routed level and of the whole engine (3,000 flops on chain 0).
 - Clock trees at every level, SRAM clocks on buffers of their own, and the
   top's partition pins balanced by hand to their views' insertion delay: flat
-  timing shows the top's, dispatch's and walkers' registers within 535 to
-  678 ps of the port at SS.
+  timing shows the top's, dispatch's and walkers' registers between 438 and
+  674 ps from the clock port at SS, their means within 57 ps of each other.
 - Routing, GDS, DRC and LVS pass at both partitions; equivalence, RTL match,
   crossings, structure, constraints and exceptions pass at every level.
-- Hand-off views of each level (`make handoff`), partition timing views one
-  corner a session from the extracted final databases.
+- Hand-off rules for every level (`make handoff`), run for both partitions
+  this pass; partition timing views one corner a session from the extracted
+  final databases.
 - The top's drop check is fed under the bump pads (`scripts/bump_sources.tcl`).
 
 Open (each in `signoff/pending` with its figure and cause):
