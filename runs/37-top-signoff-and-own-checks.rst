@@ -31,11 +31,15 @@ start, before the top's rows were added, so its misses print as FAIL)::
 
 Setup slack is +41.6 ps at SS in the functional mode and +394.8 ps in
 shift; hold is +18.3 ps at SS. The drop is fed at the 160 VDD and 180 VSS
-points under the bump pads. DRC had checked 16 of its 190 windows when this
-record was written, and it, levels, goals, faults and record had not
-printed; the run's verdict line was not reached. The windows done so far
-hold markers of the via AUX rules and LIG.S.4-5, which stock blocks also
-break, and M4.S.5 and M4.W.5 markers, which the run had not judged yet.
+points under the bump pads. The run ended after 57 minutes of DRC::
+
+    PASS  drc          3 of 3 items passed, 3414 s
+            note: the deck ran on 190 of the die's 946 windows; --seed draws others
+    FAIL  levels       0 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL gimli_lpm (not signed off): 24 passed; failed: crossings, ir, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` fails because both partitions' runs say FAIL.
 
 Run 35, the sign-off of run 34's top, had also failed equivalence and the
 RTL match on the eight dispatch ``scan_in`` pins that the stitch had moved
@@ -100,22 +104,18 @@ for.
 Targets
 -------
 
-``scripts/targets.py build/signoff/walker build/signoff/dispatch`` (the
-top's report was not written when this record was made, so the engine's
-items, the top's clock figures and the sum of drops were not judged by the
-script)::
+``scripts/targets.py`` on the three sign-off runs (6 items fail)::
 
     FAIL utilization/walker 51.38% (target 52% +-0.5), cells, taps and macros over the core of build/walker/final.odb
-    PASS slvt/walker 0.12% of 20399 cells (at most 28%): SLVT 25, LVT 10994, RVT 9380
     FAIL utilization/dispatch 52.80% (target 54% +-0.5), cells, taps and macros over the core of build/dispatch/final.odb
-    PASS slvt/dispatch 3.69% of 32862 cells (at most 28%): SLVT 1214, LVT 12572, RVT 19076
-    PASS port_skew/dispatch/func/FF/clk 24.3 ps (at most 30) from the mean arrival at port registers
+    FAIL ir_sum/walker/VDD 6.567% (at most 3): gimli_lpm 5.563% (share 2.5) + walker 1.005% (share 0.5)
+    FAIL ir_sum/dispatch/VDD 6.538% (at most 3): gimli_lpm 5.563% (share 2.5) + dispatch 0.976% (share 0.5)
+    PASS slvt/engine 1.13% of 117599 cells (at most 28%)
+    PASS port_skew/gimli_lpm/shift/SS/ring_clk 28.9 ps (at most 30) from the mean arrival at port registers
 
-Every port-skew item passed at both partitions, every mode and corner
-(worst 15.9 ps walker, 24.3 ps dispatch). The top's cells counted by the
-script's own cell count on its final database: SLVT 20, LVT 2,026, RVT
-1,095 (0.6%). By hand from the figures above, the sum of the top's drop and a
-partition's is 6.6% (VDD, walker) against 3%.
+Every port-skew item passes at every level, mode and corner (worst 15.9 ps
+walker, 24.3 ps dispatch, 28.9 ps on the top's ring_clk). SLVT: walker
+0.12%, dispatch 3.69%, top 0.64%.
 
 The script's database check first compared the sign-off run's exported
 layout copy with the input hash, which differs from the database for the

@@ -41,5 +41,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 34,gimli_lpm,final (extracted; scan_in hold at FF),53.3,0.0,-6.4,0 gcells,0,,,30-top-clock-and-routing.rst
 35,gimli_lpm,final of run 34; sign-off stopped (equiv and rtl on dispatch scan_in pins; scan_out budget),,,-3.9,,,,,37-top-signoff-and-own-checks.rst
 36,gimli_lpm,final (top flops after the partitions in each chain),38.6,0.0,-8.3,0 gcells,0,,,37-top-signoff-and-own-checks.rst
-37,gimli_lpm,final of run 36; sign-off: all checks but DRC ran (slack hold clocks crossings ir fail; DRC unfinished),41.6,0.0,-11.1,0,,428.6,80.3,37-top-signoff-and-own-checks.rst
+37,gimli_lpm,final of run 36; full sign-off FAIL (slack hold, clocks, crossings, ir, levels; DRC and LVS pass),41.6,0.0,-11.1,0,,428.6,80.3,37-top-signoff-and-own-checks.rst
 37,engine,own checks: flat timing (hold fails) scan flush (pass) idle 16.1% (fails) four-state (pass),39.9,0.0,-11.4,,,,,37-top-signoff-and-own-checks.rst

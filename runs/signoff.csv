@@ -17,6 +17,25 @@ dispatch,setup_slack_ns,0.001097
 dispatch,synth_cells,31430
 dispatch,timed_endpoints,20158
 dispatch,wire_length_um,223221
+gimli_lpm,bench_idle_from_ns,13125
+gimli_lpm,bench_idle_to_ns,15011
+gimli_lpm,bench_peak_lookups_per_kcycle,4000
+gimli_lpm,bench_uniform3_backpressure_ppm,2000
+gimli_lpm,bench_workload_from_ns,11966
+gimli_lpm,bench_workload_to_ns,12909
+gimli_lpm,cell_area_um2,429.585
+gimli_lpm,core_area_um2,90074.5
+gimli_lpm,die_area_um2,90763.6
+gimli_lpm,excepted_endpoints,56
+gimli_lpm,exceptions,4
+gimli_lpm,hold_slack_ns,-0.011126
+gimli_lpm,max_delays_ns,0.6
+gimli_lpm,period_ns,0.943
+gimli_lpm,power_mw,247.222
+gimli_lpm,setup_slack_ns,0.041562
+gimli_lpm,synth_cells,2079
+gimli_lpm,timed_endpoints,4720
+gimli_lpm,wire_length_um,143850
 walker,bench_idle_from_ns,13125
 walker,bench_idle_to_ns,15011
 walker,bench_peak_lookups_per_kcycle,4000
