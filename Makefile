@@ -193,19 +193,30 @@ $(foreach l,$(LEVELS),$(if $(wildcard flow/$(l)/clock.tcl),$(eval $(call handoff
 handoff: $(addsuffix -handoff,$(LEVELS))
 
 # Sign-off from a clean checkout: every level to GDS and its hand-off views,
-# the command's full run at each level (partitions first, since the top's
-# levels check reads their runs in build/signoff/NAME), then the project's
-# own checks. Every check runs even when an earlier one fails; the last lines
-# list the verdicts, and make fails when any own check failed or any level
-# is not PASS or OPEN.
+# the owner-override ECO on the frozen dispatch, the command's full run at
+# each level and the project's own checks. The levels run side by side (make
+# -j4 below): each partition's sign-off beside the top's build, and the
+# top's once both partitions' runs are in, since its levels check reads them.
+# Every check runs even when an earlier one fails; the last lines list the
+# verdicts, and make fails when any own check failed or any run is not PASS.
 OWN := build/signoff/own
-OWN_CHECKS := scan-walker scan-dispatch scan-gimli_lpm xprop gating flat targets idle
+OWN_CHECKS := scan-walker scan-dispatch scan-gimli_lpm xprop gating flat flat-eco targets idle
+SIGNOFF_RUNS := walker dispatch gimli_lpm dispatch_eco
+signoff_cores_walker := 4
+signoff_cores_dispatch := 4
+signoff_cores_dispatch_eco := 4
+signoff_cores_gimli_lpm := 12
 
-.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS)) $(addprefix own-,$(OWN_CHECKS))
-signoff: handoff
-	@rm -rf $(OWN) && mkdir -p $(OWN)
-	@status=0; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix own-,$(OWN_CHECKS))
+signoff:
+	@rm -rf $(OWN) && mkdir -p $(OWN) && rm -f $(addprefix build/signoff/,$(addsuffix .verdict,$(SIGNOFF_RUNS)))
+	@$(MAKE) --no-print-directory -j4 -k signoff-levels; \
+	status=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  verdict=`cat build/signoff/$$run.verdict 2>/dev/null || echo "not run (see the make output)"`; \
+	  echo "sign-off $$run: $$verdict" | tee -a $(OWN)/verdicts.txt; \
+	  [ "$$verdict" = PASS ] || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1; then \
 	    echo "own check $$check: PASS" | tee -a $(OWN)/verdicts.txt; \
@@ -215,11 +226,20 @@ signoff: handoff
 	done; \
 	exit $$status
 
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_RUNS)) dispatch_eco-handoff
+
+# A run's verdict goes to build/signoff/RUN.verdict, and a failed run does
+# not stop the others.
 define signoff_level_rule
-signoff-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record
+signoff-$(1): $(2)
+	-signoff run signoff/$(1).toml -j $(signoff_cores_$(1)) --out build/signoff/$(1) --record
+	@$(PYTHON) -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['verdict'])" \
+	  > build/signoff/$(1).verdict || echo "no report" > build/signoff/$(1).verdict
 endef
-$(foreach l,$(LEVELS),$(eval $(call signoff_level_rule,$(l))))
+$(eval $(call signoff_level_rule,walker,walker-handoff))
+$(eval $(call signoff_level_rule,dispatch,dispatch-handoff))
+$(eval $(call signoff_level_rule,gimli_lpm,gimli_lpm-handoff signoff-walker signoff-dispatch))
+$(eval $(call signoff_level_rule,dispatch_eco,dispatch_eco-build))
 
 # scan shift through every chain of a level (at the top, through the
 # partitions' chains too)
@@ -239,7 +259,12 @@ own-gating:
 # flat timing of the whole engine from the sign-off runs' netlists and
 # parasitics
 own-flat:
-	FLAT_OUT=$(OWN)/flat scripts/flat_timing.sh
+	FLAT_JOBS=2 FLAT_OUT=$(OWN)/flat scripts/flat_timing.sh
+
+# the same with the ECO'd dispatch in place of the frozen one
+own-flat-eco:
+	FLAT_JOBS=2 FLAT_OUT=$(OWN)/flat-eco FLAT_DISPATCH_NETLIST=build/dispatch_eco/final.v \
+	  FLAT_DISPATCH_SPEF=build/dispatch_eco/final.spef scripts/flat_timing.sh
 
 own-targets:
 	$(PYTHON) scripts/targets.py build/signoff/walker build/signoff/dispatch build/signoff/gimli_lpm
@@ -302,6 +327,25 @@ dispatch_eco-edit:
 	  || { tail -n 30 build/dispatch_eco/logs/eco_edit.log; exit 1; }
 	@cat build/dispatch_eco/reports/eco_edit_summary.txt
 dispatch_eco-final: build/dispatch_eco/final.odb
+
+# the ECO in the sign-off chain, once the frozen dispatch is built
+.PHONY: dispatch_eco-build dispatch_eco-handoff
+dispatch_eco-build: dispatch-final
+	@$(MAKE) --no-print-directory dispatch_eco-synth dispatch_eco-final
+
+# hand-off views of the ECO'd dispatch, as for every level
+dispatch_eco-handoff: dispatch_eco-build
+	@$(eco_flow) ABSTRACT_FROM=final $(eco_openroad) flow/abstract.tcl > build/dispatch_eco/logs/abstract.log 2>&1 \
+	  || { tail -n 30 build/dispatch_eco/logs/abstract.log; exit 1; }
+	@$(eco_flow) $(eco_openroad) flow/handoff.tcl > build/dispatch_eco/logs/handoff.log 2>&1 \
+	  || { tail -n 30 build/dispatch_eco/logs/handoff.log; exit 1; }
+	@rm -rf $(HANDOFF)/dispatch_eco && mkdir -p $(HANDOFF)/dispatch_eco
+	@cp build/dispatch_eco/handoff/* $(HANDOFF)/dispatch_eco/
+	@cp build/dispatch_eco/final.gds $(HANDOFF)/dispatch_eco/dispatch.gds
+	@cp build/dispatch_eco/final.v $(HANDOFF)/dispatch_eco/dispatch.v
+	@cp build/dispatch_eco/final.spef $(HANDOFF)/dispatch_eco/dispatch.spef
+	@cp build/dispatch_eco/dispatch_slow.lib build/dispatch_eco/dispatch_typical.lib build/dispatch_eco/dispatch_fast.lib $(HANDOFF)/dispatch_eco/
+	@echo "$(HANDOFF)/dispatch_eco: `ls $(HANDOFF)/dispatch_eco | tr '\n' ' '`"
 
 build/dispatch_eco/eco.odb: build/dispatch/final.odb flow/dispatch/eco_override.tcl $(flow_common) \
     flow/dispatch/setup.tcl flow/dispatch/clock.tcl $(call sdc_files,dispatch)

@@ -40,6 +40,14 @@ proc read_views { corner_list } {
 
 # The flow SDC must match every name it gives, so a warning while reading it
 # stops the stage.
+# After the tree, the port budgets count from the register whose clock
+# arrival is nearest the mean (at_mean_arrival of the sign-off's sdc.tcl),
+# which is picked when the SDC is read, from the parasitics in place at that
+# moment; OpenSTA cannot unset such a delay, so the SDC is read only once.
+# Each stage after the tree therefore has its parasitics before it reads the
+# SDC. Read without them, the dispatch's reference register was clocked
+# 14 ps ahead of the extracted mean, and its route stage saw +15.9 ps on the
+# pipe valid ports where sign-off saw +1.2 ps (run 49).
 proc read_constraints { } {
   global platform_dir
   tee -variable messages [list read_sdc $::env(FLOW_SDC)]

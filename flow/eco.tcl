@@ -11,7 +11,6 @@ source $flow_dir/$level/clock.tcl
 read_views {slow fast}
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_constraints
 apply_dont_use
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -61,12 +60,6 @@ proc electrical_figures { } {
   return "$misses slew or capacitance misses, worst $worst"
 }
 
-# Sign-off judges the SRAM clock pins with the clocks' own hold
-# uncertainty. The flow's extra 12 ps there covers the change from global
-# route to extraction, which this stage no longer has to expect.
-set sram_cells [get_cells -filter "ref_name =~ fakeram*" *]
-unset_clock_uncertainty -hold [get_pins -of_objects $sram_cells -filter "name == clk"]
-
 # The fill goes before the parasitics are read, since removing it
 # disconnects supply pins, which the resizer takes for changed nets.
 set start [clock seconds]
@@ -79,9 +72,20 @@ set env(EXTRACT_DB) $build_dir/route.odb
 set env(EXTRACT_SPEF) $build_dir/eco_before.spef
 exec openroad -exit -no_init -no_splash -threads 1 $flow_dir/extract.tcl \
   >& $build_dir/logs/eco_extract.log
+source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 read_extracted $build_dir/eco_before.spef
 step_time "extraction of the routed database" $start
+
+# constraints once the extraction is read, so that the port budgets count
+# from the extracted mean clock arrival (see common.tcl)
+read_constraints
+
+# Sign-off judges the SRAM clock pins with the clocks' own hold
+# uncertainty. The flow's extra 12 ps there covers the change from global
+# route to extraction, which this stage no longer has to expect.
+set sram_cells [get_cells -filter "ref_name =~ fakeram*" *]
+unset_clock_uncertainty -hold [get_pins -of_objects $sram_cells -filter "name == clk"]
 set before "[slack_figures]; [electrical_figures]"
 puts "eco: before (extracted): $before"
 

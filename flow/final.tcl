@@ -6,7 +6,6 @@ source $flow_dir/$level/clock.tcl
 read_views {slow fast}
 read_db $build_dir/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
-read_constraints
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
@@ -21,6 +20,9 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+# constraints once the parasitics are read, so that the port budgets count
+# from the extracted mean clock arrival (see common.tcl)
+read_constraints
 
 set reports $build_dir/reports
 set lines {}

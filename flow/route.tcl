@@ -6,6 +6,12 @@ source $flow_dir/$level/clock.tcl
 read_views {slow fast}
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
+# Parasitics before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks when it is
+# read (see common.tcl).
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 read_constraints
 apply_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
@@ -40,7 +46,9 @@ proc overflow_count { report } {
 # level 5 SRAM. Setup repair here keeps a smaller margin than placement,
 # since only extraction is left to change the figures.
 set route_adjustment 0.2
-set route_setup_margin 5
+if { ![info exists route_setup_margin] } {
+  set route_setup_margin 5
+}
 set route_slack_allowance 20
 
 # Fill of every threshold flavour, since the placer fills a gap only with

@@ -13,12 +13,14 @@ proc set_driving_cell { args } {}
 if { $::env(ABSTRACT_FROM) eq "final" } {
   set ::clock_tree_built 1
 }
-read_constraints
+# parasitics ahead of the constraints (see common.tcl)
 if { $::env(ABSTRACT_FROM) eq "final" } {
   read_spef $build_dir/final.spef
 } else {
+  source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
+read_constraints
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $build_dir/${design}_$corner.lib

@@ -39,5 +39,12 @@ set strap_offset(M6) 2.7
 set place_density 0.6
 set setup_margin 20
 
+# The route stage's setup repair aims 15 ps past zero, not 5: flat timing
+# reads the pipe valid ports into the reorder buffers 7.2 ps worse than the
+# partition alone (run 48, -6.0 ps flat against +1.2 ps), from the on-chip
+# variation of the top's clock trunk, which the partition's own check
+# cannot see.
+set route_setup_margin 15
+
 # picture: the four lanes and reorder buffers
 set picture_groups {^u_lane0/ ^u_lane1/ ^u_lane2/ ^u_lane3/ ^u_reorder0/ ^u_reorder1/ ^u_reorder2/ ^u_reorder3/}
