@@ -97,8 +97,10 @@ gimli_lpm-floorplan: $(addsuffix -abstract,$(PARTITIONS))
 # stage repairs only the nets and hold endpoints that fail on extracted
 # parasitics and routes only the nets it changed: on the walker's routed
 # database of run 29 that was 23 nets, and sign-off passed slack and
-# electrical on its final database (run 46).
-ECO_LEVELS := walker
+# electrical on its final database (run 46). The dispatch takes it too, since
+# one net of 40 loads in a reorder buffer reached 342 ps of slew at FF once
+# routed and extracted, against 320 (run 49, first attempt).
+ECO_LEVELS := walker dispatch
 final_from = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 define closing_rules
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
@@ -189,8 +191,17 @@ $(1)-handoff: $(1)-final $(if $(filter $(1),$(PARTITIONS)),$(1)-abstract)
 endef
 $(foreach l,$(LEVELS),$(if $(wildcard flow/$(l)/clock.tcl),$(eval $(call handoff_rules,$(l)))))
 
-.PHONY: handoff
-handoff: $(addsuffix -handoff,$(LEVELS))
+.PHONY: handoff handoff-reports
+handoff: $(addsuffix -handoff,$(LEVELS)) dispatch_eco-handoff
+
+# each sign-off run's report and verdict lines beside its level's views
+handoff-reports:
+	@for run in $(SIGNOFF_RUNS); do \
+	  [ -f build/signoff/$$run/report.json ] || { echo "handoff-reports: no sign-off run of $$run"; exit 1; }; \
+	  mkdir -p $(HANDOFF)/$$run/signoff; \
+	  cp build/signoff/$$run/report.json $(HANDOFF)/$$run/signoff/; \
+	  cp build/signoff/$$run.log $(HANDOFF)/$$run/signoff/verdict.txt; \
+	done
 
 # Sign-off from a clean checkout: every level to GDS and its hand-off views,
 # the owner-override ECO on the frozen dispatch, the command's full run at
@@ -224,6 +235,7 @@ signoff:
 	    echo "own check $$check: FAIL (build/signoff/own/$$check.log)" | tee -a $(OWN)/verdicts.txt; status=1; \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory handoff-reports || status=1; \
 	exit $$status
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_RUNS)) dispatch_eco-handoff
@@ -232,7 +244,8 @@ signoff-levels: $(addprefix signoff-,$(SIGNOFF_RUNS)) dispatch_eco-handoff
 # not stop the others.
 define signoff_level_rule
 signoff-$(1): $(2)
-	-signoff run signoff/$(1).toml -j $(signoff_cores_$(1)) --out build/signoff/$(1) --record
+	@mkdir -p build/signoff
+	-signoff run signoff/$(1).toml -j $(signoff_cores_$(1)) --out build/signoff/$(1) --record 2>&1 | tee build/signoff/$(1).log
 	@$(PYTHON) -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['verdict'])" \
 	  > build/signoff/$(1).verdict || echo "no report" > build/signoff/$(1).verdict
 endef
