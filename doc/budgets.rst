@@ -366,3 +366,18 @@ arrays then missed by 11.1 ps on three paths, and their budget is 460 ps
 where it was 480. The dispatch of run 42 was built against the old budgets
 and is signed off against the new ones. Flat timing of the whole
 engine checks both sides together.
+
+The 15 ps by which the flow's mean came out early had a plain cause. The
+SDC picks the register nearest the mean clock arrival when it is read, and
+the route, eco and final stages read it before any parasitics were in place,
+so their port budgets started at a register that is clocked 14 ps ahead of
+the extracted mean. Each of those stages now reads its parasitics first
+(run 49), and the flow's port slack matches sign-off's.
+
+Flat timing puts the on-chip variation of the top's clock trunk, about
+410 ps at SS from the clock port to the dispatch, on both the reference and
+the capture register of a pipe port's path. The partition alone cannot see
+that trunk, and in run 48 the pipe valid ports read 7.2 ps less flat than in
+the dispatch's own sign-off. The dispatch's route stage therefore repairs
+setup to 15 ps rather than the flow's 5 ps, which keeps that share inside
+the partition without moving the budget itself.

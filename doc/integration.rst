@@ -19,8 +19,11 @@ Hand-off views
 
 ``make handoff`` builds the views of every level from its routed database
 into ``build/handoff/LEVEL/``, one folder each for ``walker``, ``dispatch``
-and ``gimli_lpm``. Each level is first taken through its final stage, and
-each partition through its timing views.
+and ``gimli_lpm``, and one for the ECO'd dispatch (``dispatch_eco``, whose
+files keep the name ``dispatch``). Each level is first taken through its
+final stage, and each partition through its timing views. ``make signoff``
+adds a ``signoff/`` folder to each with the sign-off command's report
+(``report.json``) and its verdict lines (``verdict.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +75,7 @@ partitions' views carry no on-chip variation, so a hold check through them
 misses the 5% derate on the partition's own clock tree and first path. In
 run 37 that made the paths from the top's ports into the dispatch's first
 registers 4 to 12 ps worse flat than through the view (port budgets, hold at
-a partition's inputs), and the top's flow now repairs hold with 12 ps of
+a partition's inputs), and the top's flow now repairs hold with 22 ps of
 margin for it. Flat timing does not have the gap.
 
 Owner override ECO
@@ -83,7 +86,6 @@ an ECO on the frozen ``dispatch``'s routed database. Once the ECO is built,
 its ``dispatch`` is handed over as a set of its own beside the frozen one,
 with the same kinds of view. Its databases are built in
 ``build/dispatch_eco/``, and the ECO has its own sign-off configuration.
-``make handoff`` collects the frozen levels only.
 
 The ECO'd ``dispatch`` has the same outline, pins, pin order and macro
 placement as the frozen one. Its sign-off checks that the clock tree and
@@ -474,13 +476,15 @@ checks of the engine stop at their outlines.
 Sign-off reports
 ----------------
 
-``make signoff`` builds the hand-off folders first, then runs the sign-off
-command at every level, partitions first, and the project's own checks
-(scan shift, four-state reset, clock gating, flat timing, targets and idle
-power). The full reports are not copied into the hand-off folders. The
-command leaves each level's in ``build/signoff/LEVEL/``, and the own checks
-leave their logs and a verdict list in ``build/signoff/own/``. The ECO's
-``dispatch`` is signed off with its own configuration.
+``make signoff`` builds every level and its hand-off folder, then runs the
+sign-off command at every level (each partition beside the top's build, the
+top once both partitions' runs are in, and the ECO'd dispatch with its own
+configuration), and the project's own checks (scan shift, four-state reset,
+clock gating, flat timing with the frozen and with the ECO'd dispatch,
+targets and idle power). Each run's report and verdict lines are copied into
+its hand-off folder. The command leaves each level's full reports in
+``build/signoff/LEVEL/``, and the own checks leave their logs and a verdict
+list in ``build/signoff/own/``.
 
 Short excerpts of each level's verdict are in the run records: the
 partitions' in run 33 (full sign-off of the routed partitions), and the
