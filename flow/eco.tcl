@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/eco_route.tcl
 source $flow_dir/$level/clock.tcl
+if { [file exists $flow_dir/$level/eco_settings.tcl] } {
+  source $flow_dir/$level/eco_settings.tcl
+}
 
 read_views {slow fast}
 read_db $build_dir/route.odb

@@ -115,6 +115,7 @@ proc eco_unrouted_nets { } {
 # every pass (REPORT-N.rpt), so that a route that does not converge shows
 # where it is stuck.
 proc eco_route { net_names fill_cells report } {
+  global eco_reroute_all
   set block [ord::get_db_block]
   foreach name $net_names {
     set net [$block findNet $name]
@@ -130,6 +131,19 @@ proc eco_route { net_names fill_cells report } {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+
+  # A level that sets eco_reroute_all has every signal wire destroyed here,
+  # and the detailed route takes the whole level again within its guides.
+  if { [info exists eco_reroute_all] && $eco_reroute_all } {
+    set routed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr routed
+      }
+    }
+    puts "eco: every signal wire destroyed, $routed nets to route within their guides"
+  }
 
   set log [file rootname $report].log
   for {set attempt 1} {1} {incr attempt} {
@@ -159,30 +173,5 @@ proc eco_route { net_names fill_cells report } {
     }
   }
 
-  # Markers that the incremental route cannot clear: every net named in
-  # them loses its wire, neighbours too, and the route runs again within
-  # the guides that the nets already have. On the
-  # dispatch of run 49, two repair buffers beside a clock leaf kept 44
-  # markers through every pass while their neighbours' wires stood fixed.
-  for {set round 1} {[detailed_route_num_drvs] > 0 && $round <= 2} {incr round} {
-    set channel [open $report]
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      dict set names [string map {\\ {}} $name] 1
-    }
-    close $channel
-    set destroyed 0
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco: [detailed_route_num_drvs] markers left, round $round: $destroyed nets of the markers lose their wires"
-    incr routed $destroyed
-    tee -file $log [list detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1]
-    incr attempt
-  }
   return [list $routed [detailed_route_num_drvs] $attempt]
 }
