@@ -58,3 +58,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 48,gimli_lpm,final on runs 42 and 45; sign-off: 28 checks pass, DRC passes in a run of its own,13.0,0.0,7.6,0 gcells,,512.2,81.1,48-top-and-own-checks.rst
 48,engine,own checks: flat setup -6.0 ps (fails) hold +6.5 ps; idle 10.7% (pass); scan flush (pass); targets utilization and port skew fail,-6.0,-11.6,6.5,,,,,48-top-and-own-checks.rst
 47,dispatch,owner-override ECO: spares rewired (0 cells added or moved; equiv rtl frozen goals pass on the edit); incremental route not clean,,,,,35,,,47-owner-override-eco.rst
+50,dispatch,owner-override ECO route: trunks in a second global-route round on M5 and M6; incremental route not clean,,,,,13,,,50-eco-route.rst

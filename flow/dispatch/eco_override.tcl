@@ -101,9 +101,11 @@ proc connect_pin { inst pin net } {
   set touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $iterm disconnect
-  $iterm connect $net
+  if { $net ne "NULL" } {
+    $iterm connect $net
+    dict set changed_nets [$net getName] $net
+  }
   $inst setDoNotTouch $touch
-  dict set changed_nets [$net getName] $net
 }
 
 proc new_net { name } {
@@ -152,6 +154,7 @@ global_route -start_incremental
 set changed_nets {}
 set rewired {}
 set connected_pins 0
+set trunk_pins {}
 set lines {}
 foreach lane {0 1 2 3} {
   set sram [$block findInst u_lane$lane/stride_table/macro]
@@ -314,14 +317,17 @@ foreach lane {0 1 2 3} {
           lappend loads $iterm
         }
       }
-      foreach iterm $loads {
-        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $owner
-      }
       connect_pin $mux A1 $enable
       connect_pin $mux A2 $override
       connect_pin $mux B1 $enable_low
-      connect_pin $mux B2 $hash_net
-      connect_pin $mux Y $owner
+      # B2 leaves the tie net here and takes the hashed bit in the trunk
+      # round, because the global router routes a net again only when its
+      # pins change inside the round.
+      connect_pin $mux B2 NULL
+      foreach iterm $loads {
+        lappend trunk_pins [list [$iterm getInst] [[$iterm getMTerm] getName] $owner]
+      }
+      lappend trunk_pins [list $mux B2 $hash_net] [list $mux Y $owner]
       incr connected_pins [expr {[llength $loads] + 5}]
       set line "u_lane$lane owner bit $bit: [$hash_net getName][expr {$inverted ? { (inverted)} : {}}]\
         into [$mux getName], [llength $loads] loads moved, registers [lsort [dict keys $registers]]"
@@ -331,9 +337,38 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# The edits run in two rounds of the incremental global route. The first
+# takes the connections inside each spare cluster, beside its SRAM, on the
+# normal layers. The trunks between the lane logic and the spares (the
+# hashed bits in, the owner bits out, up to 60 um long) follow in the second
+# round on M5 and M6. Left on M2 and M3, they climbed one M3 track up the
+# column where the SRAM read data escape and kept 35 shorts there through
+# every pass of the detailed route (run 47), and on M4 they kept shorts
+# with the reorder buffers' wires (run 50).
+proc connect_trunks { } {
+  global trunk_pins
+  foreach pin $trunk_pins {
+    connect_pin {*}$pin
+  }
+}
+
+proc destroy_wires { } {
+  global changed_nets
+  set destroyed 0
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 # The edited netlist alone, for the bench and the equivalence check ahead
 # of routing (make dispatch_eco-edit)
 if { [info exists ::env(ECO_EDIT_ONLY)] } {
+  connect_trunks
   write_db $build_dir/eco_edit.odb
   write_verilog $build_dir/eco_edit.v
   write_summary eco_edit [concat $lines [list "[dict size $rewired] instances rewired,\
@@ -341,24 +376,24 @@ if { [info exists ::env(ECO_EDIT_ONLY)] } {
   exit
 }
 
-# Old wires go only on nets whose pins changed.
-set destroyed 0
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+# Old wires go only on nets whose pins changed. Without -allow_congestion,
+# the incremental global route takes in every net through a congested gcell
+# as well, which gave the same guides in run 47.
+set start [clock seconds]
+set destroyed [destroy_wires]
+global_route -end_incremental -allow_congestion
+
+global_route -start_incremental
+connect_trunks
+incr destroyed [destroy_wires]
+set_routing_layers -signal M5-$max_layer -clock $clock_min_layer-$max_layer
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+step_time "global route" $start
+
 set edits "[dict size $rewired] instances rewired, [dict size $changed_nets] nets with changed pins\
   ($destroyed wires destroyed), $connected_pins pins connected"
 puts "eco: $edits"
-
-# Without -allow_congestion, the incremental global route takes in every
-# net through a congested gcell as well. In run 47 both gave the same guides.
-set start [clock seconds]
-global_route -end_incremental -allow_congestion
-step_time "global route" $start
 
 proc unroute { net } {
   global rerouted_nets
@@ -411,13 +446,20 @@ set attempts 0
 set violations [route_detailed]
 
 # Markers that the passes leave get both their nets unrouted, and the
-# route runs again. In run 47 this did not clear the 35 shorts beside the
-# SRAMs, which came back at the same places.
+# route runs again. In runs 47 and 50 this gave back the same markers at the
+# same places, so a round that leaves the same markers ends the loop.
 set rounds 1
+set last_markers {}
 while { $violations > 0 && $rounds < 3 } {
   set channel [open $reports/eco_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  set markers [read $channel]
   close $channel
+  if { $markers eq $last_markers } {
+    puts "eco: round $rounds left the same $violations violations as the round before"
+    break
+  }
+  set last_markers $markers
+  set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
   puts "eco: round $rounds left $violations violations on [llength $names] nets, which lose their wires"
   foreach name $names {
     set net [$block findNet [string range $name 4 end]]

@@ -153,8 +153,9 @@ Open (each in `signoff/pending` with its figure and cause):
   ready (run 40). The ECO stage rewires 12 spare cells without adding,
   moving or resizing any (metal only), and on the edited database the
   hot-subtree run, equivalence, the frozen check and the 3% goal pass, but
-  its incremental route leaves 35 shorts beside the SRAMs (run 47), so the
-  ECO has no final database yet.
+  its incremental route still leaves 13 shorts in the SRAM bus strip (35 in
+  run 47, 13 with the long nets on M5 and M6 in run 50), so the ECO has no
+  final database yet.
 - Release 1.0.
 
 Not done: `make signoff` as one command from a clean checkout has not been
