@@ -26,9 +26,10 @@ buses upright on M3 and M5 for the full height of the partition. Over
 y = 100 to 180 um, 4 to 10 of the 16 M3 tracks of each gcell column are in
 use there, and 2 to 6 of the 12 M5 tracks besides the straps, against 0.1 to
 0.4 M5 tracks from x = 12.1 um eastwards (from the start DEF). The global
-route sees room there. Run 47's guide for ``u_lane0/_1263_`` is one M3 gcell
-column (x = 11.40 to 11.97 um) from its driver at y = 115 um, which sits in
-the strip beside lane 1's SRAM, to the spare at y = 176.6 um.
+route sees room there. Probed again here, run 47's global route gives
+``u_lane0/_1263_`` one M3 gcell column (x = 11.40 to 11.97 um) from its
+driver at y = 115 um, which sits in the strip beside lane 1's SRAM, to the
+spare at y = 176.6 um.
 
 Change
 ------
@@ -51,16 +52,14 @@ round that leaves the same markers as the one before now ends the loop.
 Routes
 ------
 
-=============================================== ====== ====== ====== ======================
-Route of the ECO stage                          pass 0 pass 1 pass 3 end of pass 20
-=============================================== ====== ====== ====== ======================
-run 47 (from its record)                        203    44            35
-trunks in a second round from M4                124    25     16     16, round 2: 16
-trunks in a second round from M5, with a 0.9    133    22     13     13
-M5 adjustment over the strip
-the same, and 4,775 signal nets of the strip    3,728  1,028  880    879, round 2: 879
-freed
-=============================================== ====== ====== ====== ======================
+======================================== ====== ====== ====== =================
+Route of the ECO stage                   pass 0 pass 1 pass 3 end of pass 20
+======================================== ====== ====== ====== =================
+run 47 (from its record)                 203    44            35
+trunks from M4                           124    25     16     16, round 2: 16
+trunks from M5, M5 adjusted on the strip 133    22     13     13
+the same, 4,775 strip nets freed         3,728  1,028  880    879, round 2: 879
+======================================== ====== ====== ====== =================
 
 With the trunks from M4, 11 of the 16 shorts were on trunks: ``_1263_`` of
 lane 0 on M5 over ``hold_data[18]`` in the strip, and the owner nets of
