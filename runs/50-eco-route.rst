@@ -43,7 +43,8 @@ pins change inside the round, so the spare's B2 input leaves the tie net in
 the first round and joins the hashed net in the second. Probes that stop
 after the global route show the cluster nets with guides much like run
 47's, and the trunks on M4 and M5 (lowest layer M4) or M5 and M6 (lowest
-layer M5), apart from the via stacks at their pins.
+layer M5), apart from the via stacks at their pins. For the second round,
+the M5 capacity of the strip is cut by 0.9 in the global route.
 
 The marker rounds, in which both nets of every marker lose their wires and
 the route runs again, gave back exactly the same markers every time. A
@@ -57,6 +58,7 @@ Route of the ECO stage                   pass 0 pass 1 pass 3 end of pass 20
 ======================================== ====== ====== ====== =================
 run 47 (from its record)                 203    44            35
 trunks from M4                           124    25     16     16, round 2: 16
+trunks from M5                           135    23     14     14
 trunks from M5, M5 adjusted on the strip 133    22     13     13
 the same, 4,775 strip nets freed         3,728  1,028  880    879, round 2: 879
 ======================================== ====== ====== ====== =================
@@ -75,17 +77,18 @@ wires there::
     Short net:net6377 net:u_lane0/eco_override_enable_n - (11.8260, 175.6130) M3
     Short net:spare_tie_2_net net:clknet_leaf_8_clk_regs - (11.9790, 72.1440) M2
 
-The 0.9 adjustment on M5 over the strip (x = 8.9 to 11.9 um) did not move
-that guide, because the gcell column of the driver is only partly inside
-the region, and it changed the guides of one other trunk only
-(``u_lane2/_0606_``, one M5 gcell), so it is not kept.
+A global-route adjustment of 0.9 on M5 over the strip (x = 8.9 to 11.9 um)
+did not move the guide of ``_1263_``, because the gcell column of the
+driver is only partly inside the region. It changed the guides of one other
+trunk (``u_lane2/_0606_``, one M5 gcell), which without it lies on
+``hold_data[15]``'s track and gives the 14th marker, so the stage keeps it.
 
 Freeing every signal net with a pin west of the clusters' east edge plus
 1 um, so that the buses and the ECO nets could be placed together, made it
 far worse: 879 markers (384 shorts and 390 end-of-line keep-outs, most on
 M2 and M3) that 20 passes did not reduce. The freed nets still had their
 guides from the route stage, which routed the same nets clean when nothing
-was fixed. This is not kept either.
+was fixed. This is not kept.
 
 Each route stopped once on DRT-1231 at
 ``u_reorder2/nexthops[26][11]$_DFFE_PP_/SE``, a pin of an untouched net, and

@@ -383,6 +383,20 @@ set start [clock seconds]
 set destroyed [destroy_wires]
 global_route -end_incremental -allow_congestion
 
+# The buses of the SRAM column run upright on M5 in the 3 um east of the
+# macros, so that strip offers the trunks only a tenth of its M5 capacity.
+# This kept one more trunk off the bus tracks (run 50).
+set micron [$block getDbUnitsPerMicron]
+set bus_west 1e9
+set bus_east 0
+foreach lane {0 1 2 3} {
+  set box [[$block findInst u_lane$lane/stride_table/macro] getBBox]
+  set bus_west [expr {min($bus_west, [$box xMax] / double($micron))}]
+  set bus_east [expr {max($bus_east, [$box xMax] / double($micron) + 3.0)}]
+}
+set core [$block getCoreArea]
+set_global_routing_region_adjustment [list $bus_west [expr {[$core yMin] / double($micron)}] \
+  $bus_east [expr {[$core yMax] / double($micron)}]] -layer M5 -adjustment 0.9
 global_route -start_incremental
 connect_trunks
 incr destroyed [destroy_wires]
