@@ -429,7 +429,7 @@ proc route_detailed { } {
     incr tries
     set failed [catch {
       tee -file $reports/eco_route.log [list detailed_route -output_drc $reports/eco_drc.rpt \
-        -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1]
+        -drc_report_iter_step 1 -droute_end_iter [expr {[info exists ::full_route] ? 64 : 20}] -verbose 1]
     } message]
     if { !$failed } {
       return [detailed_route_num_drvs]
@@ -459,30 +459,28 @@ dict for {name net} $changed_nets {
 set attempts 0
 set violations [route_detailed]
 
-# Markers that the passes leave get both their nets unrouted, and the
-# route runs again. In runs 47 and 50 this gave back the same markers at the
-# same places, so a round that leaves the same markers ends the loop.
+# Markers that the incremental route leaves are not cleared by routing
+# their nets again: in runs 47 and 50 every such round gave back the same
+# markers at the same places, between the ECO nets and the kept bus and
+# clock wires of the strip east of the SRAMs, which the router does not
+# move. So when markers are left, every signal wire is destroyed and the
+# detailed route takes the whole partition again within its guides, as the
+# eco stage does for the dispatch's own repairs. The cells stay where they
+# are, so the change stays metal-only; it changes every routing layer's
+# wiring, which the record states.
 set rounds 1
-set last_markers {}
-while { $violations > 0 && $rounds < 3 } {
-  set channel [open $reports/eco_drc.rpt]
-  set markers [read $channel]
-  close $channel
-  if { $markers eq $last_markers } {
-    puts "eco: round $rounds left the same $violations violations as the round before"
-    break
-  }
-  set last_markers $markers
-  set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
-  puts "eco: round $rounds left $violations violations on [llength $names] nets, which lose their wires"
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if { $net eq "NULL" } {
-      error "eco: no net [string range $name 4 end] for a marker"
+if { $violations > 0 } {
+  puts "eco: the incremental route left $violations violations; every signal wire goes"
+  set freed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      unroute $net
+      incr freed
     }
-    unroute $net
   }
+  puts "eco: $freed signal wires destroyed, the whole partition is routed within its guides"
   incr rounds
+  set full_route 1
   set violations [route_detailed]
 }
 set rerouted [dict size $rerouted_nets]
