@@ -59,3 +59,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 48,engine,own checks: flat setup -6.0 ps (fails) hold +6.5 ps; idle 10.7% (pass); scan flush (pass); targets utilization and port skew fail,-6.0,-11.6,6.5,,,,,48-top-and-own-checks.rst
 47,dispatch,owner-override ECO: spares rewired (0 cells added or moved; equiv rtl frozen goals pass on the edit); incremental route not clean,,,,,35,,,47-owner-override-eco.rst
 50,dispatch,owner-override ECO route: trunks in a second global-route round on M5 and M6; incremental route not clean,,,,,13,,,50-eco-route.rst
+49,walker,clean make signoff attempt 2 (1560aa5): full sign-off PASS; folder lost,12.5,0.0,6.3,,0,,,49-clean-signoff-attempts.rst
+49,dispatch,clean make signoff attempts 1 and 2: sign-off electrical FAIL (slew 341.5 ps at FF); then eco stage's incremental route stuck at 44 markers,9.4,0.0,1.9,,44,,,49-clean-signoff-attempts.rst
