@@ -53,8 +53,57 @@ proc view_insertion { cell pin } {
   return $value
 }
 
+# Nets of a clock's tree, from its port through buffers and inverters
+proc clock_tree_nets { clock_name } {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm $clock_name] getNet]]
+  set nets {}
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+           || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The tree stage gives far sinks of the sparse clocks a buffer of their own,
+# but only on the tree's own nets, which carry the clock's name. The tree's
+# clock-net repair can already have put such sinks behind a wire buffer
+# half-way along the wire: in run 51 three ring control output registers at
+# x = 248 um hung on a BUFx6f 63 um west of them, whose net is not named
+# after the clock, and their clock pins saw 72.7 ps of slew at TT against
+# 60. Every other net of those trees gets the same treatment here.
+proc split_far_sinks_behind_repair { } {
+  global sparse_clocks sparse_reach cts_root_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cts_root_buffer]
+  set reach [expr {round($sparse_reach * [$block getDefUnits])}]
+  foreach clock_name $sparse_clocks {
+    set added 0
+    foreach net [clock_tree_nets $clock_name] {
+      if { ![string match *${clock_name}* [$net getName]] } {
+        incr added [split_far_sinks $net $reach $master]
+      }
+    }
+    puts "$clock_name: $added buffers for sinks over $sparse_reach um from a repair buffer of its tree"
+  }
+}
+
 proc balance_partition_clocks { } {
   global partition_delay_buffer partition_delay_step
+  split_far_sinks_behind_repair
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $partition_delay_buffer]
   set index 0
