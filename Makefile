@@ -327,8 +327,8 @@ dispatch_eco-synth: eco-rtl
 # SRAM rewired, metal only, and the changed nets routed again. Its final
 # stage is the flow's own, with extraction in a session of its own.
 eco_flow = LEVEL=dispatch FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build/dispatch_eco TMPDIR=/tmp \
-  FLOW_SDC=$(call flow_sdc,dispatch) NUM_CORES=4
-eco_openroad = openroad -exit -no_init -no_splash -threads 4
+  FLOW_SDC=$(call flow_sdc,dispatch) NUM_CORES=8
+eco_openroad = openroad -exit -no_init -no_splash -threads 8
 
 .PHONY: dispatch_eco-edit dispatch_eco-route dispatch_eco-final
 dispatch_eco-route: build/dispatch_eco/eco.odb

@@ -376,34 +376,88 @@ if { [info exists ::env(ECO_EDIT_ONLY)] } {
   exit
 }
 
-# Old wires go only on nets whose pins changed. Without -allow_congestion,
-# the incremental global route takes in every net through a congested gcell
-# as well, which gave the same guides in run 47.
-set start [clock seconds]
-set destroyed [destroy_wires]
-global_route -end_incremental -allow_congestion
+# How the edited partition is routed. The incremental route, which keeps
+# every wire but those of the changed nets, left router violations in the
+# three records that tried it: 35 (run 47, one round of the global route),
+# 13 (run 50, the trunks in a second round on M5 and M6) and 44 on the
+# database of run 51. In run 51 a detailed route of the whole partition
+# within the guides of that incremental global route left the same 44, every
+# one on an ECO net (the spares' tie and enable nets on M2 and M3 inside the
+# clusters, and the trunks on M5 beside the SRAM buses), so the guides of
+# the ECO nets are the cause. With override_full_route set, every signal
+# wire goes and the partition is routed as the route stage routes it, with
+# a global route of all nets and then the detailed route. No cell is added,
+# moved or resized, so the change stays metal-only, but every routing
+# layer's wiring changes.
+set override_full_route 1
 
-# The buses of the SRAM column run upright on M5 in the 3 um east of the
-# macros, so that strip offers the trunks only a tenth of its M5 capacity.
-# This kept one more trunk off the bus tracks (run 50).
-set micron [$block getDbUnitsPerMicron]
-set bus_west 1e9
-set bus_east 0
-foreach lane {0 1 2 3} {
-  set box [[$block findInst u_lane$lane/stride_table/macro] getBBox]
-  set bus_west [expr {min($bus_west, [$box xMax] / double($micron))}]
-  set bus_east [expr {max($bus_east, [$box xMax] / double($micron) + 3.0)}]
+# Overflowing gcells in a congestion report, as the route stage counts them;
+# the router writes none when nothing overflows.
+proc overflow_count { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set channel [open $report]
+  set count [llength [regexp -all -inline {violation type:} [read $channel]]]
+  close $channel
+  return $count
 }
-set core [$block getCoreArea]
-set_global_routing_region_adjustment [list $bus_west [expr {[$core yMin] / double($micron)}] \
-  $bus_east [expr {[$core yMax] / double($micron)}]] -layer M5 -adjustment 0.9
-global_route -start_incremental
-connect_trunks
-incr destroyed [destroy_wires]
-set_routing_layers -signal M5-$max_layer -clock $clock_min_layer-$max_layer
-global_route -end_incremental -allow_congestion
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-step_time "global route" $start
+
+set start [clock seconds]
+if { $override_full_route } {
+  connect_trunks
+  set destroyed [destroy_wires]
+  global_route -end_incremental -allow_congestion
+  set freed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: $freed signal wires destroyed for a global route of the whole partition"
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
+  pin_access
+  set congestion $reports/eco_congestion.rpt
+  file delete $congestion
+  global_route -allow_congestion -congestion_report_file $congestion
+  set overflow [overflow_count $congestion]
+  puts "eco: global route of the whole partition: $overflow overflowing gcells"
+  if { $overflow > 0 } {
+    error "eco: global route of the whole partition overflows in $overflow gcells"
+  }
+  step_time "global route" $start
+} else {
+  # Old wires go only on nets whose pins changed. Without -allow_congestion,
+  # the incremental global route takes in every net through a congested gcell
+  # as well, which gave the same guides in run 47.
+  set start [clock seconds]
+  set destroyed [destroy_wires]
+  global_route -end_incremental -allow_congestion
+
+  # The buses of the SRAM column run upright on M5 in the 3 um east of the
+  # macros, so that strip offers the trunks only a tenth of its M5 capacity.
+  # This kept one more trunk off the bus tracks (run 50).
+  set micron [$block getDbUnitsPerMicron]
+  set bus_west 1e9
+  set bus_east 0
+  foreach lane {0 1 2 3} {
+    set box [[$block findInst u_lane$lane/stride_table/macro] getBBox]
+    set bus_west [expr {min($bus_west, [$box xMax] / double($micron))}]
+    set bus_east [expr {max($bus_east, [$box xMax] / double($micron) + 3.0)}]
+  }
+  set core [$block getCoreArea]
+  set_global_routing_region_adjustment [list $bus_west [expr {[$core yMin] / double($micron)}] \
+    $bus_east [expr {[$core yMax] / double($micron)}]] -layer M5 -adjustment 0.9
+  global_route -start_incremental
+  connect_trunks
+  incr destroyed [destroy_wires]
+  set_routing_layers -signal M5-$max_layer -clock $clock_min_layer-$max_layer
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  step_time "global route" $start
+}
 
 set edits "[dict size $rewired] instances rewired, [dict size $changed_nets] nets with changed pins\
   ($destroyed wires destroyed), $connected_pins pins connected"
@@ -457,6 +511,14 @@ dict for {name net} $changed_nets {
   dict set rerouted_nets $name 1
 }
 set attempts 0
+if { $override_full_route } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set rerouted_nets [$net getName] 1
+    }
+  }
+  set full_route 1
+}
 set violations [route_detailed]
 
 # Markers that the incremental route leaves are not cleared by routing
@@ -469,7 +531,7 @@ set violations [route_detailed]
 # are, so the change stays metal-only; it changes every routing layer's
 # wiring, which the record states.
 set rounds 1
-if { $violations > 0 } {
+if { $violations > 0 && !$override_full_route } {
   puts "eco: the incremental route left $violations violations; every signal wire goes"
   set freed 0
   foreach net [$block getNets] {
