@@ -94,8 +94,12 @@ partition's instances change. The change is a 2:1 select on each lane's two
 owner bits, one AO22 per bit and one inverter per lane, 12 cells in all,
 taken from the spare clusters beside the first-stride SRAMs and wired in.
 Its LEF therefore drops into the top in place of the frozen one, and the
-top's floorplan and netlist do not change. Its GDS, netlist, SPEF and timing
-views differ by those cells and their wires. Because the top's GDS contains the
+top's floorplan and netlist do not change. No cell is added, moved or
+resized, so the base layers stay as frozen. The ECO routes the whole
+partition again on the edited netlist (an incremental route beside the
+SRAMs did not come out clean in three attempts), so every metal and via
+layer of its GDS differs from the frozen one, and its netlist, SPEF and
+timing views differ by the rewired cells and by the new wiring. Because the top's GDS contains the
 partitions' layouts, the engine's layout with the ECO is the top merged with
 the ECO's ``dispatch``.
 
@@ -486,12 +490,10 @@ its hand-off folder. The command leaves each level's full reports in
 ``build/signoff/LEVEL/``, and the own checks leave their logs and a verdict
 list in ``build/signoff/own/``.
 
-Short excerpts of each level's verdict are in the run records: the
-partitions' in run 33 (full sign-off of the routed partitions), and the
-top's with flat timing and the engine's own checks in run 37 (top sign-off,
-flat timing and the engine-level checks). The top's DRC in sign-off
-runs on a sample of windows (190 of the die's 946 in run 37). The README's
-status table gives each level's latest verdict, and its targets table gives
-the measured slack, drop and idle power against their targets, each with
-its run. Every open miss stands in the sign-off pending list with its figure
-and cause.
+Short excerpts of each level's verdict are in the run records: every
+level's in run 51 (one clean ``make signoff``), with flat timing and the
+engine's own checks. The top's DRC in sign-off runs on a sample of windows
+(190 of the die's 946). The README's status table gives each level's latest
+verdict, and its targets table gives the measured slack, drop and idle
+power against their targets, each with its run. Every open miss stands in
+the sign-off pending list with its figure and cause.

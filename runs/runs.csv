@@ -61,3 +61,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 50,dispatch,owner-override ECO route: trunks in a second global-route round on M5 and M6; incremental route not clean,,,,,13,,,50-eco-route.rst
 49,walker,clean make signoff attempt 2 (1560aa5): full sign-off PASS; folder lost,12.5,0.0,6.3,,0,,,49-clean-signoff-attempts.rst
 49,dispatch,clean make signoff attempts 1 and 2: sign-off electrical FAIL (slew 341.5 ps at FF); then eco stage's incremental route stuck at 44 markers,9.4,0.0,1.9,,44,,,49-clean-signoff-attempts.rst
+51,walker,clean make signoff: full sign-off PASS; --release PASS,13.5,0.0,5.3,0 gcells,0,3098.8,52.9,51-clean-signoff.rst
+51,dispatch,clean make signoff: eco stage routes the whole partition within its guides (0 violations); full sign-off PASS; --release PASS,7.2,0.0,2.2,0 gcells,0,4652.8,55.3,51-clean-signoff.rst
+51,gimli_lpm,clean make signoff: first top FAIL on ring_clk clock-pin slew (72.7 ps); rebuilt from the tree stage; full sign-off PASS (DRC 190 windows); --release PASS,21.6,0.0,6.2,0 gcells,0,495.1,,51-clean-signoff.rst
+51,engine,own checks: flat PASS (setup +5.7 hold +3.2); flat with the ECO PASS; scan four-state gating idle (10.8%) PASS; targets FAIL (utilization and port skew),5.7,0.0,3.2,,,,,51-clean-signoff.rst
+51,dispatch_eco,owner-override ECO: whole partition routed again (0 violations); sign-off FAIL on slack only (setup -18.2 ps at SS and hold -0.46 ps at FF),-18.2,-82.9,-0.5,0 gcells,0,4652.8,,51-clean-signoff.rst

@@ -5,54 +5,74 @@ dispatch,bench_peak_lookups_per_kcycle,4000
 dispatch,bench_uniform3_backpressure_ppm,2000
 dispatch,bench_workload_from_ns,11966
 dispatch,bench_workload_to_ns,12909
-dispatch,cell_area_um2,4705.37
+dispatch,cell_area_um2,4652.76
 dispatch,core_area_um2,11053.2
 dispatch,die_area_um2,11336.7
 dispatch,excepted_endpoints,756
 dispatch,exceptions,8
-dispatch,hold_slack_ns,0.005655
+dispatch,hold_slack_ns,0.002245
 dispatch,max_delays_ns,1.243
 dispatch,period_ns,0.943
-dispatch,power_mw,30.651
-dispatch,setup_slack_ns,0.001167
+dispatch,power_mw,30.5532
+dispatch,setup_slack_ns,0.007206
 dispatch,synth_cells,31818
 dispatch,timed_endpoints,20342
-dispatch,wire_length_um,221410
+dispatch,wire_length_um,220420
+dispatch_eco,bench_idle_from_ns,13125
+dispatch_eco,bench_idle_to_ns,15011
+dispatch_eco,bench_peak_lookups_per_kcycle,4000
+dispatch_eco,bench_uniform3_backpressure_ppm,2000
+dispatch_eco,bench_workload_from_ns,11966
+dispatch_eco,bench_workload_to_ns,12909
+dispatch_eco,cell_area_um2,4652.76
+dispatch_eco,core_area_um2,11053.2
+dispatch_eco,die_area_um2,11336.7
+dispatch_eco,eco_changed_instances_pct,0
+dispatch_eco,excepted_endpoints,756
+dispatch_eco,exceptions,8
+dispatch_eco,hold_slack_ns,-0.000459
+dispatch_eco,max_delays_ns,1.243
+dispatch_eco,period_ns,0.943
+dispatch_eco,power_mw,30.5318
+dispatch_eco,setup_slack_ns,-0.01819
+dispatch_eco,synth_cells,31660
+dispatch_eco,timed_endpoints,20342
+dispatch_eco,wire_length_um,220077
 gimli_lpm,bench_idle_from_ns,13125
 gimli_lpm,bench_idle_to_ns,15011
 gimli_lpm,bench_peak_lookups_per_kcycle,4000
 gimli_lpm,bench_uniform3_backpressure_ppm,2000
 gimli_lpm,bench_workload_from_ns,11966
 gimli_lpm,bench_workload_to_ns,12909
-gimli_lpm,cell_area_um2,429.585
-gimli_lpm,core_area_um2,90074.5
-gimli_lpm,die_area_um2,90763.6
+gimli_lpm,cell_area_um2,495.108
+gimli_lpm,core_area_um2,88477.3
+gimli_lpm,die_area_um2,89160.2
 gimli_lpm,excepted_endpoints,56
 gimli_lpm,exceptions,4
-gimli_lpm,hold_slack_ns,-0.011126
+gimli_lpm,hold_slack_ns,0.006248
 gimli_lpm,max_delays_ns,0.6
 gimli_lpm,period_ns,0.943
-gimli_lpm,power_mw,247.222
-gimli_lpm,setup_slack_ns,0.041562
-gimli_lpm,synth_cells,2079
-gimli_lpm,timed_endpoints,4720
-gimli_lpm,wire_length_um,143850
+gimli_lpm,power_mw,169.665
+gimli_lpm,setup_slack_ns,0.021551
+gimli_lpm,synth_cells,2084
+gimli_lpm,timed_endpoints,4726
+gimli_lpm,wire_length_um,143438
 walker,bench_idle_from_ns,13125
 walker,bench_idle_to_ns,15011
 walker,bench_peak_lookups_per_kcycle,4000
 walker,bench_uniform3_backpressure_ppm,2000
 walker,bench_workload_from_ns,11966
 walker,bench_workload_to_ns,12909
-walker,cell_area_um2,3100.66
+walker,cell_area_um2,3098.83
 walker,core_area_um2,14668.6
 walker,die_area_um2,14946.5
 walker,excepted_endpoints,2076
 walker,exceptions,8
-walker,hold_slack_ns,0.006472
+walker,hold_slack_ns,0.005303
 walker,max_delays_ns,1.243
 walker,period_ns,0.943
-walker,power_mw,33.6955
-walker,setup_slack_ns,0.015371
+walker,power_mw,33.6903
+walker,setup_slack_ns,0.013503
 walker,synth_cells,19732
 walker,timed_endpoints,17496
-walker,wire_length_um,132609
+walker,wire_length_um,132629

@@ -24,8 +24,8 @@ and checks that the generated test cases are current, runs the testbench, its
 coverage and its mutants through the sign-off command, runs the four-state
 reset check and the clock gating check, takes `walker` through placement with
 the floorplan and scan checks and shifts its stitched chains, and runs the
-early sign-off (constraints and taps) on every level. It took 19 minutes from
-a clean clone with an empty HOME on commit e6648d0.
+early sign-off (constraints and taps) on every level. It took 20 minutes from
+a clean clone with an empty HOME on commit ab318ae.
 
     make signoff            every level to GDS, its hand-off views, the sign-off
                             command at every level and the project's own checks
@@ -36,13 +36,16 @@ a clean clone with an empty HOME on commit e6648d0.
     make walker-check       the floorplan and scan check of a placed level
     make pictures           the placement pictures in runs/
 
-A stage reruns only when the content of one of its inputs has changed, and
-each level's stages run with a pinned thread count (4 for the walker, 8 for
+A stage reruns only when the content of one of its inputs has changed (the
+owner-override ECO's stages, `dispatch_eco-*`, still follow make's file
+dates), and each level's stages run with a pinned thread count (4 for the walker, 8 for
 the others). Build outputs go to `build/`, which is not part of the
-repository. On this machine a partition takes about 50 minutes from
-synthesis to GDS (the two side by side), the top 20 more, and a partition's
-full sign-off about 30 minutes; the top's sign-off DRC checks 190 windows,
-about two hours at the rate of run 37.
+repository. On this machine (15 cores) the walker takes about an hour from
+synthesis to its hand-off views and the dispatch an hour and a half, side by
+side, and the top 20 minutes more; a partition's full sign-off takes about
+half an hour, and the top's about 50 minutes at `-j 12`, nearly all of it
+the DRC of 190 windows (run 51). The owner-override ECO routes the whole
+dispatch again, about 45 minutes on 8 threads.
 
 The project's own checks, which `make signoff` runs after the sign-off
 command (`build/signoff/own/`):
@@ -64,11 +67,11 @@ standard library.
 
 ## Targets
 
-Figures come from these runs, all recorded in `runs/`: the walker built at
-commit 9eb505c and signed off (run 45), the dispatch built with the payload
-gates of the RTL frozen at commit bc5d822 and signed off against the budgets
-of commit 62288ee (run 42), the top built on both (run 48) and the project's
-own checks on those databases (run 48). Timing is signed off with extracted
+Figures come from run 51 (`runs/51-clean-signoff.rst`): one `make signoff`
+from a clean clone with an empty build folder, at commit 5257b99 for both
+partitions and the ECO's synthesis, with the top built again from its tree
+stage at commit d232008 and the owner-override ECO routed again at commit
+12115da (the record gives each step). Timing is signed off with extracted
 parasitics and 5% OCV, setup at SS and hold at FF, in both modes. Paths that
 touch an SRAM rest on its typical-only view with a 10% derate, and power and
 drop figures that contain SRAMs rest on their Liberty alone; both are
@@ -76,22 +79,23 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | bench `test=workload` |
-| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | bench `test=uniform3` |
+| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 51, bench `test=workload` |
+| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 51, bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
-| Core clock, 943 ps: walker | setup at SS, hold at FF | +15.4 ps; hold +6.5 ps | 45 |
-| Core clock: dispatch | setup at SS, hold at FF | +1.2 ps; hold +5.7 ps | 42 |
-| Core clock: top | setup at SS, hold at FF | +13.0 ps; hold +7.6 ps | 48 |
-| Core clock: flat, whole engine | setup and hold, both modes | setup **-6.0 ps** at SS (pipe valids into dispatch's allocate registers); hold +6.5 ps at FF | 48, own flat timing |
-| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% | **52.9%**, **55.8%** | 45, 42 |
-| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 | 45, 42 |
-| SLVT share | at most 28% | walker 0.54%, dispatch 3.40%, top 0.77%; engine 1.34% of 122,967 cells | 48, own targets |
-| Port skew (the project's figure) | 30 ps at port registers | **walker 31.6 ps, dispatch 40.8 ps, top `ring_clk` 37.0 ps** at SS | 48, own targets |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.25%, walker 0.34%, dispatch 0.18%; sum 1.59% | 42, 45, 48 |
-| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.7% (walker 7.7%, dispatch 15.6%, top 25.0%) | 48, own idle power |
-| Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 42, 45, 48 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 42, 45, 48 |
-| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 102,455 at every level, placed | 42, 45, 48 |
+| Core clock, 943 ps: walker | setup at SS, hold at FF | +13.5 ps; hold +6.7 ps (+5.3 ps at SS) | 51 |
+| Core clock: dispatch | setup at SS, hold at FF | +7.2 ps; hold +2.2 ps | 51 |
+| Core clock: top | setup at SS, hold at FF | +21.6 ps; hold +6.2 ps | 51 |
+| Core clock: flat, whole engine | setup and hold, both modes | setup +5.7 ps at SS; hold +3.2 ps at FF | 51, own flat timing |
+| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | **52.89%**, **55.33%** | 51, own targets |
+| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 | 51 |
+| SLVT share | at most 28% | walker 0.54%, dispatch 2.46%, top 0.83%; engine 1.08% of 122,340 cells | 51, own targets |
+| Port skew (the project's figure) | 30 ps at port registers | **walker 31.2 ps (clk) and 32.3 ps (`ring_clk`)**, dispatch 18.9 ps, top `clk` 9.5 ps, **top `ring_clk` 81.8 ps** at SS | 51, own targets |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.25%, walker 0.34%, dispatch 0.20%; sum 1.59% | 51 |
+| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.8% (walker 7.6%, dispatch 15.8%, top 25.9%) | 51, own idle power |
+| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW, engine 169.7 mW | 51 |
+| Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 51 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 51 |
+| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 122,340 at every level, routed | 51 |
 
 Figures in bold miss their target and stand in `signoff/pending`.
 `dispatch` is larger than planned because its four reorder buffers (32 slots,
@@ -101,65 +105,70 @@ choice of `QUEUE_DEPTH` (12).
 
 ## Status
 
-This pass rebuilt every level on the outlines that the limits fix at RTL
-freeze, with the new power grids, clock leaves and payload gates, and took
-each through sign-off. The walker and the dispatch give SIGNOFF PASS. Every
-check of the top passes, in two runs of the command: DRC alone (190 of 946
-windows) and all the others. The design is not signed off: the top has no
-single verdict of one run, flat setup misses by 6.0 ps, and the project's
-utilization and port-skew targets miss (the port skew also on the top's
-`ring_clk`).
+Run 51 rebuilt every level from an empty build folder with `make signoff`
+and took each through sign-off. **The frozen design is signed off by the
+sign-off command at every level**: `walker`, `dispatch` and `gimli_lpm` give
+SIGNOFF PASS, and again with `signoff run --release`, and flat timing of the
+whole engine passes in both modes. **Release 1.0 is not made**: the
+owner-override ECO on the dispatch routes clean and passes every check but
+slack (setup -18.2 ps at SS on the `wlk_rsp` budgets, hold -0.46 ps at FF on
+one scan path), and the project's own targets check still fails on
+utilization and port skew.
 
-| Level | Verdict | Failing or open checks | Run |
-|---|---|---|---|
-| `walker` | PASS | none (28 checks pass) | 45 |
-| `dispatch` | PASS | none (28 checks pass), against the routed `wlk_rsp` budgets | 42 |
-| `gimli_lpm` | every check passes, in two runs | 28 checks pass; DRC passes in a run of its own | 48 |
+| Level | Verdict | `--release` | Failing or open checks | Run |
+|---|---|---|---|---|
+| `walker` | PASS | PASS | none (27 checks pass) | 51 |
+| `dispatch` | PASS | PASS | none (27 checks pass) | 51 |
+| `gimli_lpm` | PASS | PASS | none (28 checks pass; DRC on 190 of 946 windows) | 51 |
+| `dispatch_eco` (owner override) | FAIL | not run | slack: setup -18.2 ps at SS (11 endpoints), hold -0.46 ps at FF (2 endpoints); outline, pins, placement, base layers and clock tree as frozen, equivalence, hot-subtree gate simulation and DRC pass | 51 |
 
-The project's own checks (run 48): scan flush, four-state, clock gating and
-idle power pass; flat timing fails on setup; the targets script fails on
-utilization and port skew and passes the sums of drops and the SLVT share.
+The project's own checks (run 51, `build/signoff/own/`):
 
-Closed this pass:
+| Check | Result |
+|---|---|
+| scan shift, every level | PASS |
+| four-state reset | PASS |
+| clock gating | PASS |
+| flat timing, frozen engine | PASS: setup +5.7 ps at SS, hold +3.2 ps at FF |
+| flat timing with the ECO'd dispatch | PASS: setup +17.3 ps at SS, hold +0.7 ps at FF |
+| targets | FAIL: utilization (walker 52.89%, dispatch 55.33%) and port skew (walker 31.2 and 32.3 ps, top `ring_clk` 81.8 ps); SLVT and the sums of drops pass |
+| idle power | PASS: engine 10.8% |
 
-- Static drop at every level (run 38 found its causes: row-end clock buffers
-  in the partitions, thin M8 and M9 straps and the point at which the check
-  draws each partition's power at the top); the mesh is derived in the
-  specification's power grid section.
-- Clock-pin slew at every level (smaller leaf clusters, SRAM clock buffers at
-  their pins, far `ring_clk` sinks on buffers of their own).
-- Hold at every level and flat, including the top's scan inputs: the top's
-  repair covers the views' missing OCV (budget document).
-- The walker's slew on long nets (placement repair against routed detours),
-  and the eco stage, which now reroutes only the nets it changes (run 46 on
-  run 29's walker, run 45 in the walker's chain).
-- The engine's idle ratio, with the payload gates (review rows G1 to G11).
-- The partitions' own mutant draws (run 44).
-- Integration notes (`doc/integration.rst`), and the hand-off views of all
-  three levels (GDS, LEF, Liberty per corner for the partitions, netlist,
-  SPEF, the constraints of each mode) built from this pass's databases.
+Closed in this pass:
+
+- One `make signoff` from a clean checkout rebuilds and signs off every
+  frozen level (run 51). The dispatch's eco stage now routes the whole
+  partition within its guides (its incremental route had kept 44 markers,
+  run 49).
+- Flat setup, which missed by 6.0 ps in run 48, passes by 5.7 ps: the flow
+  reads parasitics before the constraints, so that the dispatch's port
+  budgets count from the extracted mean clock arrival, and the dispatch
+  repairs to 15 ps past zero at route (budget document).
+- The dispatch's port skew, 18.9 ps against 30 (40.8 ps in run 42).
+- The top's clock-pin slew on far `ring_clk` sinks behind the tree's own
+  wire buffers (72.7 ps in run 51's first top, 27.2 ps after).
+- The owner-override ECO's route: the whole edited partition routed with
+  every cell in place comes out clean (0 router violations), after the
+  incremental route left 35, 13 and 44 violations (runs 47, 50, 51).
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Flat setup, -6.0 ps at SS: the dispatch's ungated allocate registers
-  are clocked 59 ps ahead of the engine's mean arrival, which its gated
-  branches' delay buffers moved later. The fix lies in the dispatch's clock
-  tree.
-- Utilization (walker 52.9%, dispatch 55.8%) and the project's 30 ps port
-  skew (walker, dispatch, the top's `ring_clk`).
-- A single sign-off verdict for the top, from `make signoff`.
-- The owner-override ECO on the dispatch database: its RTL patch (rebased
-  onto the RTL frozen again), hot-subtree run and sign-off configuration are
-  ready (run 40). The ECO stage rewires 12 spare cells without adding,
-  moving or resizing any (metal only), and on the edited database the
-  hot-subtree run, equivalence, the frozen check and the 3% goal pass, but
-  its incremental route still leaves 13 shorts in the SRAM bus strip (35 in
-  run 47, 13 with the long nets on M5 and M6 in run 50), so the ECO has no
-  final database yet.
-- Release 1.0.
+- The owner-override ECO's timing: the route of the whole partition gave a
+  28-load net in `u_reorder0` 23 ps more delay than the frozen route did,
+  and one scan path 0.5 ps less. Flat timing with the ECO'd dispatch passes,
+  so the misses lie against the partition's port budgets and its own hold
+  margin. A probe that routed the nets of the failing paths again from M4
+  came out worse (-19.6 ps, run 51), and is not kept.
+- Utilization (walker 52.89%, dispatch 55.33%): both dies sit at the
+  die-area limits that RTL freeze set, and the tree and repairs add the
+  rest.
+- The project's 30 ps port skew: walker 31.2 ps (`clk`) and 32.3 ps
+  (`ring_clk`) at SS, and the top's `ring_clk` at 81.8 ps, where the fix of
+  the clock-pin slew put three ring control output registers one buffer
+  later than the rest (37.0 ps in run 48).
+- Release 1.0 and its `v1.0` tag wait for the ECO's sign-off; `signoff run
+  --release` has not been run on the ECO.
 
-Not done: `make signoff` as one command from a clean checkout has not been
-run. This pass built the levels stage by stage with the commands it runs,
-and the dispatch of run 42 was built against the `wlk_rsp` budgets before
-their change and signed off against the new ones, so its stage keys were
-brought up to date by hand once (run 42). A clean build reruns every stage.
+The hand-off views of all three frozen levels and of the ECO'd dispatch
+(`make handoff`) were built from run 51's databases; the ECO's come from a
+database that does not pass sign-off.
