@@ -103,6 +103,13 @@ timing views differ by the rewired cells and by the new wiring. Because the top'
 partitions' layouts, the engine's layout with the ECO is the top merged with
 the ECO's ``dispatch``.
 
+The ECO'd ``dispatch`` of run 51 does not yet pass its sign-off: its
+setup misses the ``wlk_rsp`` port budgets into ``u_reorder0`` by up to
+18.2 ps at SS, and one scan path misses hold by 0.46 ps at FF, although flat
+timing of the engine with it passes. Its views serve integration trials
+until an ECO that passes replaces them; the frozen ``dispatch`` is the
+signed-off one.
+
 Software sees no change until it sets the override enable. The frozen
 interface asks for the spare bits of a first-stride entry to be written zero,
 and with bit 26 clear the ECO'd engine picks owners by the hash as before

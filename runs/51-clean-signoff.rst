@@ -144,6 +144,11 @@ Its sign-off (``signoff run signoff/dispatch_eco.toml -j 4 --record``)::
             fail setup/func/SS: -0.01819 ns (at least 0), wlk_rsp_nexthop[4] to u_reorder0/nexthops[19][4]$_DFFE_PP_/D; 11 of 9822 endpoints miss, by 0.08293 ns in all
             fail hold/func/FF: -0.000459 ns (at least 0), u_reorder2/tags[10][3]$_DFFE_PP_/QN to u_lane2/in_dest[0]$_DFFE_PP_/SI; 2 of 9691 endpoints miss, by 0.00083 ns in all
 
+With the three slack items listed in the pending list, ``signoff run
+signoff/dispatch_eco.toml --only slack`` reads them as open::
+
+    SIGNOFF PARTIAL dispatch_eco (not signed off): 0 passed; open: slack; not run: lock, design, ...
+
 Everything else passes: frozen (outline, pins, pin order, ports,
 placement, base layers and clock tree unchanged), the goals (die area, 0%
 of instances added, removed, resized or moved), equivalence with the
@@ -211,6 +216,16 @@ Flat setup, which missed by 6.0 ps in run 48, passes by 5.7 ps: the
 dispatch's route stage now repairs to 15 ps past zero on extracted-mean
 budgets (commit 83f7895), and its pipe valid paths, which were the flat
 misses, are no longer the worst.
+
+Hand-off
+--------
+
+``walker-handoff``, ``dispatch-handoff`` and ``gimli_lpm-handoff`` ran in
+the chain (the top's again after its rebuild), and ``dispatch_eco-handoff``
+and ``handoff-reports`` after the ECO's route and sign-off. Each folder of
+``build/handoff`` holds the GDS, LEF, netlist, SPEF, both modes' SDC, the
+partitions' Liberty at SS, TT and FF, and a ``signoff`` folder with the
+level's ``report.json`` and verdict lines.
 
 Times
 -----

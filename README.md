@@ -120,7 +120,7 @@ utilization and port skew.
 | `walker` | PASS | PASS | none (27 checks pass) | 51 |
 | `dispatch` | PASS | PASS | none (27 checks pass) | 51 |
 | `gimli_lpm` | PASS | PASS | none (28 checks pass; DRC on 190 of 946 windows) | 51 |
-| `dispatch_eco` (owner override) | FAIL | not run | slack: setup -18.2 ps at SS (11 endpoints), hold -0.46 ps at FF (2 endpoints); outline, pins, placement, base layers and clock tree as frozen, equivalence, hot-subtree gate simulation and DRC pass | 51 |
+| `dispatch_eco` (owner override) | FAIL (OPEN with its pending rows, `--only slack`) | not run | slack: setup -18.2 ps at SS (11 endpoints), hold -0.46 ps at FF (2 endpoints); outline, pins, placement, base layers and clock tree as frozen, equivalence, hot-subtree gate simulation and DRC pass | 51 |
 
 The project's own checks (run 51, `build/signoff/own/`):
 
@@ -169,6 +169,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - Release 1.0 and its `v1.0` tag wait for the ECO's sign-off; `signoff run
   --release` has not been run on the ECO.
 
-The hand-off views of all three frozen levels and of the ECO'd dispatch
-(`make handoff`) were built from run 51's databases; the ECO's come from a
-database that does not pass sign-off.
+The hand-off views of all three frozen levels and of the ECO'd dispatch,
+with each level's sign-off report and verdict lines, were built by the
+targets that `make handoff` and `make signoff` run, from run 51's databases
+(`build/handoff/`); the ECO's come from a database that does not pass
+sign-off.
