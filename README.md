@@ -24,8 +24,8 @@ and checks that the generated test cases are current, runs the testbench, its
 coverage and its mutants through the sign-off command, runs the four-state
 reset check and the clock gating check, takes `walker` through placement with
 the floorplan and scan checks and shifts its stitched chains, and runs the
-early sign-off (constraints and taps) on every level. It took 20 minutes from
-a clean clone with an empty HOME on commit ab318ae.
+early sign-off (constraints and taps) on every level. It took 16 minutes from
+a clean clone with an empty HOME on commit c5dac52.
 
     make signoff            every level to GDS, its hand-off views, the sign-off
                             command at every level and the project's own checks
