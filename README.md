@@ -106,7 +106,10 @@ choice of `QUEUE_DEPTH` (12).
 ## Status
 
 Run 51 rebuilt every level from an empty build folder with `make signoff`
-and took each through sign-off. **The frozen design is signed off by the
+and took each through sign-off; after two fixes that the run called for,
+the top was built again from its tree stage and the owner-override ECO
+routed again, each by its make target in the same folder (the record gives
+each step). **The frozen design is signed off by the
 sign-off command at every level**: `walker`, `dispatch` and `gimli_lpm` give
 SIGNOFF PASS, and again with `signoff run --release`, and flat timing of the
 whole engine passes in both modes. **Release 1.0 is not made**: the
