@@ -29,3 +29,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # more hold uncertainty, which put three hold buffers (78 ps at SS) on
 # pipe0_req_valid and left flat setup 27.1 ps short on the pipe inputs.
 set_clock_uncertainty -setup [expr {28 + 34}] [get_pins u_walker*/clk]
+# Paths into dispatch, for the same reason. On run 53's partitions the top
+# built at this flow read +23.7 ps at SS from pipe0_req_valid into
+# dispatch, where flat timing read -1.2 ps on the same path (24.9 ps
+# apart); its two hold buffers (54 ps at SS) came from the top's hold
+# margin, while flat hold on the pipe inputs had 19 to 22 ps to spare at
+# FF. With 25 ps more setup uncertainty into dispatch, setup repair sees
+# that path as flat timing does, and hold repair, which adds no buffer that
+# breaks setup, stops where setup runs out.
+set_clock_uncertainty -setup [expr {28 + 25}] [get_pins u_dispatch/clk]

@@ -67,8 +67,24 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
   > $reports/eco_timing_setup_before.txt
 
-# repair: buffers only, so that no start cell changes its cell
-repair_timing -setup -setup_margin $timing_setup_margin -repair_tns 100 -sequence buffer -verbose
+# repair: buffers only, so that no start cell changes its cell. The
+# buffering move builds each net's tree from the incremental global route,
+# and on run 53's dispatch it stopped with RSZ-0074 on u_reorder3/_03831_,
+# whose global route reached one of its four pins. Such a net is left as it
+# is (dont_touch) and the repair goes on, at most five times; the nets so
+# left are listed in the summary.
+set untouched {}
+while { [catch {tee -variable repair_log [list repair_timing -setup -setup_margin $timing_setup_margin \
+                  -repair_tns 100 -sequence buffer -verbose]} message] } {
+  if { ![regexp {RSZ-0074} $message] ||
+       ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_log -> failed_net] ||
+       [llength $untouched] >= 5 } {
+    error "eco timing: setup repair stopped: $message"
+  }
+  puts "eco timing: RSZ-0074 on $failed_net, left as it is"
+  set_dont_touch [get_nets $failed_net]
+  lappend untouched $failed_net
+}
 repair_timing -hold -hold_margin $timing_hold_margin -verbose
 puts "eco timing: after repair (extracted, changed nets estimated): [slack_figures]"
 
@@ -132,6 +148,7 @@ write_summary eco_timing [list \
   "before: $before (extracted)" \
   "after: $after (extracted)" \
   "timing repair: $changes" \
+  "nets left alone after RSZ-0074: [expr {$untouched eq {} ? "none" : $untouched}]" \
   "$rerouted nets routed again, $violations router violations, route $route_minutes min ($attempts attempts)" \
   "stage $minutes min"]
 if { $violations > 0 } {

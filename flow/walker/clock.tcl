@@ -41,20 +41,42 @@ set port_skew_buffer BUFx2_ASAP7_75t_L
 set port_skew_goal 18.0
 set port_skew_late 15.0
 
+# Registers on the walker's port paths: those that a lookup, response or
+# ring port reaches, without the resets and the scan ports, which reach
+# every register. Names are compared as the timer gives them: run 53
+# compared the timer's names with the database's, which differ in their
+# escapes, so only the registers without an index in their name were
+# found (14 of clk's and 4 of ring_clk's), and station/out_data[0], 31 ps
+# early at SS in sign-off, was never looked at. Sign-off counted 248 and 93
+# port registers in run 53; this finds 241 and 92 on run 53's tree.
 proc port_register_pins { clock } {
-  set cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
-  set names {}
-  foreach cell $cells {
-    lappend names [get_full_name $cell]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^(rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]] } {
+      lappend inputs $port
+    }
   }
-  set names [lsort -unique $names]
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![regexp {^scan_out} [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    dict set names [get_full_name $cell] 1
+  }
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { ![[$inst getMaster] isBlock] && [lsearch -sorted -exact $names [$inst getName]] >= 0 } {
+    if { ![[$inst getMaster] isBlock]
+         && [dict exists $names [get_full_name [get_cells -of_objects $pin]]] } {
       lappend pins $pin
     }
+  }
+  if { [llength $pins] == 0 } {
+    error "no port registers found on $clock"
   }
   return $pins
 }
@@ -182,7 +204,77 @@ proc buffer_scan_inputs { } {
   }
 }
 
+# Registers on a branch of the tree. The tree builder left three clk
+# registers on nets that drive leaf buffers (run 53): walk[6].stage/
+# out_address[0] hung 20 um from clkbuf_5_31__f_gated_clk on a net that
+# spans 25 by 36 um beside the level 6 SRAM, and its clock pin saw 60.1 ps
+# of slew at TT once routed (36.5 ps with placement estimates), against
+# 60. Such a register gets a leaf buffer of the tree's own kind beside it,
+# so that it is reached as the leaves' registers are. The ring_clk nets
+# are left as they are: their far sinks have buffers of their own
+# (split_far_sinks) and the near ones stay on the net by design.
+proc buffer_branch_sinks { } {
+  global cts_buffers sparse_clocks
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+  set index 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set sparse 0
+    foreach clock_name $sparse_clocks {
+      if { [string match *${clock_name}* [$net getName]] } {
+        set sparse 1
+      }
+    }
+    if { $sparse } {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV)} $cell] } {
+        set output [$inst findITerm Y]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          incr buffers
+        }
+      } elseif { [[$inst getMaster] isSequential] && ![regexp {^ICG} $cell] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $buffers == 0 } {
+      continue
+    }
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $master branch_sink_buffer_$index]
+      set leaf [odb::dbNet_create $block branch_sink_clock_$index]
+      $leaf setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $iterm connect $leaf
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "[$inst getName]: on branch net [$net getName] beside $buffers buffers, now behind [$buffer getName]"
+      incr index
+    }
+  }
+  puts "$index registers on branch nets given a leaf buffer"
+  estimate_parasitics -placement
+}
+
 proc balance_clock_pins { } {
+  buffer_branch_sinks
   delay_early_port_registers
   buffer_scan_inputs
 }
