@@ -383,7 +383,18 @@ hold repair put three buffers (78 ps at SS) on ``pipe0_req_valid``, and
 flat setup missed by 27.1 ps on four pipe inputs into dispatch. The hold
 and setup of a pipe input share its window, and the top cannot see either
 edge of it exactly through the view. That extra hold uncertainty was taken
-out again, and the pipe inputs' flat hold stays open.
+out again.
+
+The top built without it on run 53's partitions kept two hold buffers
+(54 ps at SS) on ``pipe0_req_valid`` from its own 28 ps hold margin, and
+read +23.7 ps of setup at SS on that path into dispatch, where flat timing
+read -1.2 ps: the view of dispatch was 24.9 ps better than flat timing, as
+the walkers' views are. Flat hold on the four pipe inputs had 19.1 to
+21.7 ps to spare at FF with those buffers. The top's flow constraints
+therefore give the paths into dispatch 25 ps more setup uncertainty, as
+they give the walkers 34. Setup repair then sees the pipe inputs as flat
+timing does, and hold repair, which adds no buffer that would break setup,
+stops where the setup side of the window runs out.
 
 Routed budgets
 --------------
