@@ -74,8 +74,10 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
 # is (dont_touch) and the repair goes on, at most five times; the nets so
 # left are listed in the summary.
 set untouched {}
+# Threshold swaps wait for the threshold round (eco_override_vt.tcl), since
+# the global router would route a swapped cell's nets again.
 while { [catch {tee -variable repair_log [list repair_timing -setup -setup_margin $timing_setup_margin \
-                  -repair_tns 100 -sequence buffer -verbose]} message] } {
+                  -repair_tns 100 -sequence buffer -skip_vt_swap -skip_crit_vt_swap -verbose]} message] } {
   if { ![regexp {RSZ-0074} $message] ||
        ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_log -> failed_net] ||
        [llength $untouched] >= 5 } {
@@ -141,6 +143,23 @@ write_spef $build_dir/eco_timing_after.spef
 read_extracted $build_dir/eco_timing_after.spef
 set after [slack_figures]
 puts "eco timing: after (extracted): $after"
+
+# Setup still short of the margin: the threshold round, on this
+# extraction, in a session of its own
+set threshold_lines {}
+if { $violations == 0 &&
+     [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < $timing_setup_margin } {
+  set env(ECO_VT_SPEF) $build_dir/eco_timing_after.spef
+  set env(ECO_VT_SETUP_MARGIN) $timing_setup_margin
+  foreach step {choose apply} {
+    set env(ECO_VT_STEP) $step
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $flow_dir/dispatch/eco_override_vt.tcl \
+      >@ stdout 2>@ stderr
+  }
+  set channel [open $reports/eco_threshold_summary.txt]
+  set threshold_lines [lmap line [lrange [split [string trim [read $channel]] \n] 0 2] {string cat "threshold round, $line"}]
+  close $channel
+}
 file delete $build_dir/eco_timing_before.spef $build_dir/eco_timing_after.spef
 
 set minutes [format %.1f [expr {([clock seconds] - $stage_start) / 60.0}]]
@@ -150,6 +169,7 @@ write_summary eco_timing [list \
   "timing repair: $changes" \
   "nets left alone after RSZ-0074: [expr {$untouched eq {} ? "none" : $untouched}]" \
   "$rerouted nets routed again, $violations router violations, route $route_minutes min ($attempts attempts)" \
+  {*}$threshold_lines \
   "stage $minutes min"]
 if { $violations > 0 } {
   error "eco timing: $violations router violations"
