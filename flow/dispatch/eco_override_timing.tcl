@@ -7,11 +7,11 @@
 # took 129.2 ps) and hold 0.46 ps short at FF on one scan path, on nets
 # that the ECO itself does not touch. Neither routing it again from M4 (a
 # probe in run 51) nor a timing-driven global route closes that, so this
-# round repairs the misses that extraction shows, as the partition's own eco
-# stage does (flow/eco.tcl): setup by buffering the driver's net, hold with
-# delay buffers. Every start cell keeps its cell and place; only new cells
-# are placed (eco_legalize), the fill gives way to them and returns around
-# them, and only the nets that the repair touched are routed again.
+# round repairs the misses that extraction shows: hold with delay buffers
+# here, whose nets alone are routed again, and setup after that by
+# threshold swaps in place (eco_override_vt.tcl), which keep every wire.
+# Every start cell keeps its place; only new cells are placed
+# (eco_legalize), and the fill gives way to them and returns around them.
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/eco_route.tcl
 source $flow_dir/$level/clock.tcl
@@ -67,26 +67,16 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
   > $reports/eco_timing_setup_before.txt
 
-# repair: buffers only, so that no start cell changes its cell. The
-# buffering move builds each net's tree from the incremental global route,
-# and on run 53's dispatch it stopped with RSZ-0074 on u_reorder3/_03831_,
-# whose global route reached one of its four pins. Such a net is left as it
-# is (dont_touch) and the repair goes on, at most five times; the nets so
-# left are listed in the summary.
-set untouched {}
-# Threshold swaps wait for the threshold round (eco_override_vt.tcl), since
-# the global router would route a swapped cell's nets again.
-while { [catch {tee -variable repair_log [list repair_timing -setup -setup_margin $timing_setup_margin \
-                  -repair_tns 100 -sequence buffer -skip_vt_swap -skip_crit_vt_swap -verbose]} message] } {
-  if { ![regexp {RSZ-0074} $message] ||
-       ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_log -> failed_net] ||
-       [llength $untouched] >= 5 } {
-    error "eco timing: setup repair stopped: $message"
-  }
-  puts "eco timing: RSZ-0074 on $failed_net, left as it is"
-  set_dont_touch [get_nets $failed_net]
-  lappend untouched $failed_net
-}
+# Setup is left to the threshold round (eco_override_vt.tcl), on this
+# round's routed and extracted result. The resizer's setup moves did not
+# serve here: on run 53's dispatch its buffering stopped with RSZ-0074 on
+# u_reorder3/_03831_, whose incremental global route reached one of its
+# four pins, and with that net left alone it failed to buffer every other
+# net it tried (RSZ-0075) and resized drivers instead; a larger driver
+# moved in legalization (u_reorder0/place5538, run 54), and a faster
+# flavour had its nets routed again by the global router, which cost setup
+# (a trial on run 53's dispatch: +6.0 ps with estimates, -14.8 ps
+# extracted). Hold repair adds delay buffers only.
 repair_timing -hold -hold_margin $timing_hold_margin -verbose
 puts "eco timing: after repair (extracted, changed nets estimated): [slack_figures]"
 
@@ -167,7 +157,6 @@ write_summary eco_timing [list \
   "before: $before (extracted)" \
   "after: $after (extracted)" \
   "timing repair: $changes" \
-  "nets left alone after RSZ-0074: [expr {$untouched eq {} ? "none" : $untouched}]" \
   "$rerouted nets routed again, $violations router violations, route $route_minutes min ($attempts attempts)" \
   {*}$threshold_lines \
   "stage $minutes min"]
