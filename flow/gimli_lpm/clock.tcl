@@ -217,8 +217,65 @@ proc raise_far_chains { } {
   }
 }
 
+# Slow edges at the partitions' inputs. A partition's timing view has its
+# arcs at one input transition, and its budget assumes an input driven by a
+# BUFx4 (about 20 ps), so a slow edge at its pin shows in flat timing only.
+# In run 54 a BUFx3 drove req_wake of u_walker3 over 22.4 fF, 141.5 ps at
+# the pin once extracted: the walker's hold buffer at that port took
+# 105.1 ps flat, and flat setup into its wake register missed by 21.6 ps
+# where the top read +43.5 ps. Held to 80 ps over the whole top in a trial,
+# the placement's repair put in 6,000 buffers. Each partition data input
+# whose transition exceeds partition_input_slew at SS with placement
+# estimates gets a buffer of the budget's kind beside its pin instead.
+set partition_input_buffer BUFx4_ASAP7_75t_R
+set partition_input_slew 50.0
+proc buffer_slow_partition_inputs { } {
+  global partition_input_buffer partition_input_slew
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $partition_input_buffer]
+  estimate_parasitics -placement
+  set scene [sta::find_scene slow]
+  set slow {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+           [lsearch -exact {clk ring_clk scan_en} $name] >= 0 } {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/$name"]
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      if { $slew > $partition_input_slew } {
+        lappend slow [list $iterm $slew]
+      }
+    }
+  }
+  set index 0
+  foreach entry $slow {
+    lassign $entry iterm slew
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master partition_input_buffer_$index]
+    set next [odb::dbNet_create $block partition_input_$index]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $iterm connect $next
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s: %.1f ps at the pin, now behind %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slew [$buffer getName]]
+    incr index
+  }
+  puts "$index partition inputs over $partition_input_slew ps given a buffer beside their pin"
+}
+
 proc balance_clock_pins { } {
   global partition_delay_buffer partition_delay_step
+  buffer_slow_partition_inputs
   split_far_sinks_behind_repair
   estimate_parasitics -placement
   raise_far_chains

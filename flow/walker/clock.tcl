@@ -41,18 +41,21 @@ set port_skew_buffer BUFx2_ASAP7_75t_L
 set port_skew_goal 18.0
 set port_skew_late 15.0
 
-# Registers on the walker's port paths: those that a lookup, response or
-# ring port reaches, without the resets and the scan ports, which reach
-# every register. Names are compared as the timer gives them: run 53
-# compared the timer's names with the database's, which differ in their
-# escapes, so only the registers without an index in their name were
-# found (14 of clk's and 4 of ring_clk's), and station/out_data[0], 31 ps
-# early at SS in sign-off, was never looked at. Sign-off counted 248 and 93
-# port registers in run 53; this finds 241 and 92 on run 53's tree.
+# Registers on the walker's port paths: those that a port reaches, the
+# resets' synchronizers included, without the scan ports, which sign-off's
+# functional mode holds still and scan_en reaches every register. Names are
+# compared as the timer gives them: run 53 compared the timer's names with
+# the database's, which differ in their escapes, so only the registers
+# without an index in their name were found (14 of clk's and 4 of
+# ring_clk's), and station/out_data[0], 31 ps early at SS in sign-off, was
+# never looked at. Run 54 left out the resets as well, and sign-off, which
+# counts their synchronizers (248 and 93 port registers), found
+# ring_reset_sync/stage_n[0] 35.7 ps early, once the station registers
+# beside it on its leaf had gone behind their own buffer.
 proc port_register_pins { clock } {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if { ![regexp {^(rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]] } {
+    if { ![regexp {^(scan_en|scan_in.*)$} [get_full_name $port]] } {
       lappend inputs $port
     }
   }
@@ -102,7 +105,23 @@ proc delay_early_port_registers { } {
     set mean [clock_mean $clock]
     set groups [dict create]
     set late 0.0
-    foreach pin [port_register_pins $clock] {
+    # On the sparse ring_clk every register is a candidate: sign-off counts
+    # 93 of its 100 as port registers, among them ring_reset_sync/
+    # stage_n[0], which hangs on a branch net of the tree one buffer above
+    # the leaves and came out 35.7 ps early in run 54, and which the port
+    # search above does not reach.
+    if { [lsearch -exact $::sparse_clocks $clock] >= 0 } {
+      set port_pins {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+          lappend port_pins $pin
+        }
+      }
+    } else {
+      set port_pins [port_register_pins $clock]
+    }
+    puts "$clock: [llength $port_pins] registers considered"
+    foreach pin $port_pins {
       set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
       set late [expr {max($late, $offset)}]
       if { $offset < -$port_skew_goal } {
