@@ -77,3 +77,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 53,dispatch_eco,owner-override ECO on run 53's dispatch: timing round stopped (RSZ-0074; resizing first moved two start cells); not built,,,,,,,,53-partition-cores.rst
 53,engine,own flat timing: setup -27.1 ps at SS on pipe inputs into dispatch; hold +5.2 ps at FF; no walker path among the ten worst,-27.1,-83.3,5.2,,,,,53-partition-cores.rst
 53,gimli_lpm,the top again at commit 82d9f93 (no extra hold uncertainty into dispatch) on run 53's partitions; flat timing setup -1.2 ps at SS on one pipe input and hold +5.2 ps; sign-off not run,23.7,0.0,13.4,0 gcells,,516.7,,53-partition-cores.rst
+54,walker,make signoff from a clean clone at ee3d88b (branch-register leaf buffers; port registers matched by the timer's names): clock-pin slew 31.8 ps; full sign-off FAIL only on the stale pending slew row; after the row went (6aeafe7) sign-off PASS on the same database; own port skew ring_clk 35.7 ps (ring_reset_sync/stage_n[0]),2.6,0.0,4.8,0 gcells,0,3088.2,52.2,54-clean-signoff.rst
+54,dispatch,make signoff from a clean clone (inputs as run 53's; figures equal to the last digit): full sign-off PASS,3.3,0.0,4.2,0 gcells,0,4652.5,54.3,54-clean-signoff.rst
+54,gimli_lpm,top with 25 ps more setup uncertainty into dispatch in the flow: first full sign-off FAIL only on levels (it began while the walker's run said FAIL); the same command again once the walker's passed: SIGNOFF PASS; own port skew ring_clk 46.4 ps,43.1,0.0,6.2,0 gcells,0,505.9,,54-clean-signoff.rst
+54,dispatch_eco,owner-override ECO: timing round hold only (2 buffers; 4 nets routed again) then the threshold round (3 cells to another flavour in place; no routing): built at 26a66b8 in the same folder; full sign-off PASS (5 of 33751 instances changed),7.1,0.0,4.4,0 gcells,0,,54.3,54-clean-signoff.rst
+54,engine,own checks: scan four-state gating idle (10.7%) PASS; flat FAIL (setup -21.6 ps into u_walker3's wake; hold -1.8 ps on pipe0_req_valid); flat with the ECO FAIL (-10.6 and -7.8 ps); targets FAIL (port skew ring_clk: walker 35.7 ps and top 46.4 ps),-21.6,-21.6,-1.8,,,,,54-clean-signoff.rst
+54,walker,trial at 7c40021 from run 54's placement (every ring_clk register a candidate for the early buffer): sign-off clocks check ring_clk 16.2 ps and clk 8.5 ps port skew; clock slew 38.9 ps,20.7,0.0,2.3,0 gcells,0,,,54-clean-signoff.rst
+54,gimli_lpm,trial top on run 54's partitions with buffers beside 1047 partition inputs slower than 50 ps and 6 ps more hold uncertainty into dispatch: flat setup -8.1 ps into u_walker3's wake (was -21.6); flat hold -2.3 ps on pipe0_req_valid (the hold uncertainty not kept); the flow's own final figures,19.6,0.0,-0.4,0 gcells,,,,54-clean-signoff.rst
