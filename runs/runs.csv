@@ -84,3 +84,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 54,engine,own checks: scan four-state gating idle (10.7%) PASS; flat FAIL (setup -21.6 ps into u_walker3's wake; hold -1.8 ps on pipe0_req_valid); flat with the ECO FAIL (-10.6 and -7.8 ps); targets FAIL (port skew ring_clk: walker 35.7 ps and top 46.4 ps),-21.6,-21.6,-1.8,,,,,54-clean-signoff.rst
 54,walker,trial at 7c40021 from run 54's placement (every ring_clk register a candidate for the early buffer): sign-off clocks check ring_clk 16.2 ps and clk 8.5 ps port skew; clock slew 38.9 ps,20.7,0.0,2.3,0 gcells,0,,,54-clean-signoff.rst
 54,gimli_lpm,trial top on run 54's partitions with buffers beside 1047 partition inputs slower than 50 ps and 6 ps more hold uncertainty into dispatch: flat setup -8.1 ps into u_walker3's wake (was -21.6); flat hold -2.3 ps on pipe0_req_valid (the hold uncertainty not kept); the flow's own final figures,19.6,0.0,-0.4,0 gcells,,,,54-clean-signoff.rst
+55,walker,clean make signoff at ba1fece: SIGNOFF PASS; own port skew ring_clk 16.2 ps and clk 8.5 ps at SS,21.3,0.0,1.7,0 gcells,0,3088.4,52.23,55-clean-signoff.rst
+55,dispatch,clean make signoff at ba1fece: SIGNOFF PASS,3.3,0.0,4.2,0 gcells,0,4652.5,54.30,55-clean-signoff.rst
+55,gimli_lpm,clean make signoff at ba1fece with 1047 partition-input buffers: SIGNOFF PASS; own port skew ring_clk 55.4 ps at SS,35.8,0.0,20.8,0 gcells,0,699.0,,55-clean-signoff.rst
+55,dispatch_eco,clean make signoff at ba1fece: owner-override ECO SIGNOFF PASS (0.015% of instances changed),7.1,0.0,4.4,0 gcells,0,4652.6,54.3,55-clean-signoff.rst
+55,engine,"own checks: scan four-state gating idle (10.6%) flat (setup +30.7 ps, hold +1.5 ps) PASS; flat with the ECO FAIL (hold -4.3 ps on pipe3_req_valid); targets FAIL (top ring_clk port skew 55.4 ps)",30.7,0.0,1.5,,,,,55-clean-signoff.rst

@@ -44,35 +44,35 @@ gimli_lpm,bench_peak_lookups_per_kcycle,4000
 gimli_lpm,bench_uniform3_backpressure_ppm,2000
 gimli_lpm,bench_workload_from_ns,11966
 gimli_lpm,bench_workload_to_ns,12909
-gimli_lpm,cell_area_um2,505.882
+gimli_lpm,cell_area_um2,698.951
 gimli_lpm,core_area_um2,88477.3
 gimli_lpm,die_area_um2,89160.2
 gimli_lpm,excepted_endpoints,56
 gimli_lpm,exceptions,4
-gimli_lpm,hold_slack_ns,0.006249
+gimli_lpm,hold_slack_ns,0.020809
 gimli_lpm,max_delays_ns,0.6
 gimli_lpm,period_ns,0.943
-gimli_lpm,power_mw,169.823
-gimli_lpm,setup_slack_ns,0.043133
+gimli_lpm,power_mw,170.688
+gimli_lpm,setup_slack_ns,0.035783
 gimli_lpm,synth_cells,2084
 gimli_lpm,timed_endpoints,4726
-gimli_lpm,wire_length_um,142350
+gimli_lpm,wire_length_um,143580
 walker,bench_idle_from_ns,13125
 walker,bench_idle_to_ns,15011
 walker,bench_peak_lookups_per_kcycle,4000
 walker,bench_uniform3_backpressure_ppm,2000
 walker,bench_workload_from_ns,11966
 walker,bench_workload_to_ns,12909
-walker,cell_area_um2,3088.19
+walker,cell_area_um2,3088.38
 walker,core_area_um2,14835.4
 walker,die_area_um2,14946.5
 walker,excepted_endpoints,2076
 walker,exceptions,8
-walker,hold_slack_ns,0.004764
+walker,hold_slack_ns,0.00165
 walker,max_delays_ns,1.243
 walker,period_ns,0.943
-walker,power_mw,33.7304
-walker,setup_slack_ns,0.002589
+walker,power_mw,33.7357
+walker,setup_slack_ns,0.021344
 walker,synth_cells,19732
 walker,timed_endpoints,17496
-walker,wire_length_um,132936
+walker,wire_length_um,132959

@@ -69,13 +69,10 @@ standard library.
 
 ## Targets
 
-Figures come from run 54 (`runs/54-clean-signoff.rst`): one `make signoff`
-from a clean clone with an empty build folder and an empty HOME, started at
-commit ee3d88b, with the clone moved to commits 6a25080, 6aeafe7 and
-26a66b8 before the stages that they change had started, and the walker's
-and the top's sign-off and the owner-override ECO run again by their own
-make targets in the same folder (the record gives each step; no stage of
-the walker, dispatch or top has an input that those commits change).
+Figures come from run 55 (`runs/55-clean-signoff.rst`): one `make signoff`
+from a clean clone of commit ba1fece with an empty build folder, no step run
+again by hand (88 minutes on 15 cores). Rows that name run 54 were not read
+again from run 55's reports.
 Timing is signed off with extracted parasitics and 5% OCV, setup at SS and
 hold at FF, in both modes. Paths that touch an SRAM rest on its
 typical-only view with a 10% derate, and power and drop figures that
@@ -84,27 +81,27 @@ contain SRAMs rest on their Liberty alone; both are estimates. Release 1.0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 54, bench `test=workload` |
-| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 54, bench `test=uniform3` |
+| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 55, bench `test=workload` |
+| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 55, bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
-| Core clock, 943 ps: walker | setup at SS, hold at FF | +2.6 ps; hold +4.8 ps | 54 |
-| Core clock: dispatch | setup at SS, hold at FF | +3.3 ps; hold +4.2 ps | 54 |
-| Core clock: top | setup at SS, hold at FF | +43.1 ps; hold +6.2 ps | 54 |
-| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +7.1 ps; hold +4.4 ps | 54 |
-| Core clock: flat, the frozen engine | setup and hold, both modes | **setup -21.6 ps at SS; hold -1.8 ps at FF** (shift mode: setup passes, hold -1.8 ps) | 54, own flat timing |
-| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | **setup -10.6 ps at SS; hold -7.8 ps at FF** | 54, own flat timing |
-| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.30% | 54, own targets |
-| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 (the ECO's the same) | 54 |
-| SLVT share | at most 28% | walker 0.66%, dispatch 2.46%, top 0.89%; engine 1.16% of 122,312 cells | 54, own targets |
-| Port skew (the project's figure) | 30 ps at port registers | walker 7.4 ps (clk) and **35.7 ps (`ring_clk`)**, dispatch 19.7 and 22.7 ps, top 8.3 and **46.4 ps** at SS | 54, own targets |
+| Core clock, 943 ps: walker | setup at SS, hold at FF | +21.3 ps; hold +1.7 ps | 55 |
+| Core clock: dispatch | setup at SS, hold at FF | +3.3 ps; hold +4.2 ps | 55 |
+| Core clock: top | setup at SS, hold at FF | +35.8 ps; hold +20.8 ps | 55 |
+| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +7.1 ps; hold +4.4 ps | 55 |
+| Core clock: flat, the frozen engine | setup and hold, both modes | setup +30.7 ps at SS; hold +1.5 ps at FF (shift mode: +144.2 and +1.5 ps) | 55, own flat timing |
+| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +31.0 ps at SS; **hold -4.3 ps at FF** (both modes) | 55, own flat timing |
+| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.30% | 55, own targets |
+| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 (the ECO's the same) | 55 |
+| SLVT share | at most 28% | walker 0.66%, dispatch 2.46%, top 0.80%; engine 1.16% of 123,796 cells | 55, own targets |
+| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.7 and 22.7 ps, top 7.4 and **55.4 ps** at SS | 55, own targets |
 | Clock-pin slew at TT | 60 ps | walker 31.8 ps, dispatch 21.6 ps, top 21.8 ps | 54 |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.31%, dispatch 0.18% (ECO 0.18%); sum 1.54% | 54 |
-| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.7% (walker 7.5%, dispatch 16.0%, top 25.3%) | 54, own idle power |
-| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW (ECO 30.5 mW), engine 169.8 mW | 54 |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.18%; sum 1.55% | 55, own targets |
+| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.6% (walker 7.5%, dispatch 16.0%, top 22.1%) | 55, own idle power |
+| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW (ECO 30.5 mW), top 170.7 mW | 55 |
 | Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 54 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 54 |
 | ECO: changed instances | under 3% of the partition's | 0.015% (5 of 33,751: 2 hold buffers added, 3 cells swapped to another threshold flavour in place) | 54 |
-| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 122,312 at every level, routed | 54 |
+| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 123,796 at every level, routed | 55 |
 
 Figures in bold miss their target; the status section says where each
 stands.
@@ -115,62 +112,53 @@ choice of `QUEUE_DEPTH` (12).
 
 ## Status
 
-**Every level is signed off by the sign-off command in run 54**: `walker`,
-`dispatch`, `gimli_lpm` and the owner-override ECO on the dispatch
-(`dispatch_eco`) each give SIGNOFF PASS (the walker's and the top's on a
-second run of the command on the same databases, as the record says).
-**The design does not meet every target of the project's own checks**:
-flat timing misses in both modes, with and without the ECO, and the
-`ring_clk` port skew of the walker and of the top is over the project's
-30 ps. Release 1.0 (tag `v1.0`, run 52) is the released engine; its flat
-timing with the ECO'd dispatch passed.
+**Every level is signed off by the sign-off command in run 55**, one
+`make signoff` from a clean clone of commit ba1fece with no step run again:
+`walker`, `dispatch`, `gimli_lpm` and the owner-override ECO on the dispatch
+(`dispatch_eco`) each give SIGNOFF PASS. **Two of the project's own targets
+are not met**: the top's `ring_clk` port skew (55.4 ps against 30 ps) and
+flat hold with the ECO'd dispatch (-4.3 ps). Flat timing of the frozen
+engine passes in both modes. Release 1.0 (tag `v1.0`, run 52) is the
+released engine.
 
 | Level | Verdict | Failing or open checks | Run |
 |---|---|---|---|
-| `walker` | PASS | none (27 checks pass) | 54 |
-| `dispatch` | PASS | none (27 checks pass) | 54 |
-| `gimli_lpm` | PASS | none (28 checks pass; DRC 258 rules) | 54 |
-| `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.015% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 54 |
+| `walker` | PASS | none (27 checks pass) | 55 |
+| `dispatch` | PASS | none (27 checks pass) | 55 |
+| `gimli_lpm` | PASS | none (28 checks pass) | 55 |
+| `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.015% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 55 |
 
-The project's own checks (run 54, `build/signoff/own/`):
+The project's own checks (run 55, `build/signoff/own/`):
 
 | Check | Result |
 |---|---|
 | scan shift, every level | PASS |
 | four-state reset | PASS |
 | clock gating | PASS |
-| flat timing, the frozen engine | FAIL: setup -21.6 ps at SS (dispatch `u_lane0/head[47]` into `u_walker3`'s wake register, through a 141.5 ps edge at its `req_wake` pin), hold -1.8 ps at FF (`pipe0_req_valid` into dispatch) |
-| flat timing with the ECO'd dispatch | FAIL: setup -10.6 ps, hold -7.8 ps, the same two causes |
-| targets | FAIL: `ring_clk` port skew at SS, walker 35.7 ps (`ring_reset_sync/stage_n[0]` early) and top 46.4 ps (`ring_out_data[4]` late); utilization, SLVT, the other port skews and the sums of drops pass |
-| idle power | PASS: engine 10.7% |
+| flat timing, the frozen engine | PASS: setup +30.7 ps at SS, hold +1.5 ps at FF (`pipe3_req_valid` into dispatch) |
+| flat timing with the ECO'd dispatch | FAIL: hold -4.3 ps at FF, `pipe3_req_valid` into `u_dispatch/u_lane3/in_valid`; setup +31.0 ps |
+| targets | FAIL: the top's `ring_clk` port skew, 55.4 ps at SS; utilization, SLVT, the other port skews and the sums of drops pass |
+| idle power | PASS: engine 10.6% |
 
-Closed in run 54:
+Closed in run 55:
 
-- The walker's clock-pin slew (31.8 ps at TT; 60.127 ps in run 53): the
-  tree stage gives each register that the tree builder left on a branch
-  net a leaf buffer of its own.
-- The top's sign-off on the current partitions (setup +43.1 ps at SS): its
-  flow gives paths into dispatch 25 ps more setup uncertainty, as the
-  budget document explains.
-- The owner-override ECO on the current dispatch: its timing round repairs
-  hold only, and a threshold round then repairs setup by swaps in place on
-  the routed database, with no routing (+6.0 ps, 3 swaps).
+- Flat setup into `u_walker3`'s wake (-21.6 ps in run 54, +30.7 ps now):
+  the top's tree stage puts a BUFx4 beside each partition data input whose
+  edge exceeds 50 ps at SS (1,047 inputs).
+- Flat hold on the pipe inputs (-1.8 ps in run 54, +1.5 ps now). No change
+  was aimed at it; the margin is thin.
+- The walker's `ring_clk` port skew (35.7 ps in run 54, 16.2 ps now): every
+  `ring_clk` register is a candidate for the tree stage's early-register
+  buffer.
 
-Open (each in `signoff/pending` with its figure, cause and records):
+Open (each in `signoff/pending` with its figure and records):
 
-- Flat setup into `u_walker3`'s wake. Main now carries commit 7c40021,
-  whose top tree stage puts a BUFx4 beside each partition input slower than
-  50 ps; a top so built on run 54's partitions read -8.1 ps flat on the
-  same path (was -21.6). Not yet signed off or in a clean run.
-- Flat hold on the pipe inputs into dispatch (-1.8 ps): a trial with more
-  hold uncertainty into dispatch did not help and was not kept.
-- The walker's `ring_clk` port skew: commit 7c40021 takes every `ring_clk`
-  register as a candidate for the early-register buffer; its walker, built
-  from run 54's placement, read 16.2 ps in sign-off's clocks check. Not yet
-  in a clean run.
-- The top's `ring_clk` port skew (46.4 ps; 15.5 ps in run 52): the cause
-  has not been traced.
+- The top's `ring_clk` port skew (55.4 ps; 15.5 ps in run 52, 46.4 ps in
+  run 54): which registers are late has not been traced.
+- Flat hold with the ECO'd dispatch (-4.3 ps on the endpoint where the
+  frozen engine has +1.5 ps): the ECO's hold round sees the dispatch alone
+  with its port budgets.
 
-The hand-off views of run 54, all three frozen levels and the ECO'd
+The hand-off views of run 55, all three frozen levels and the ECO'd
 dispatch with each level's sign-off report and verdict lines, were built by
 the targets that `make handoff` and `make signoff` run (`build/handoff/`).
