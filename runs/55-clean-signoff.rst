@@ -92,8 +92,12 @@ What stays open
   (373.4 to 453.9 ps). The tree log shows the far chains raised as before
   (``wire2190`` to ``wire2192``, one or two registers each, brought within
   9 to 12 ps of the mean), and one repair buffer (``wire2189``) on the
-  root net that drives 167 registers; which registers are late and why
-  has not been traced in this session.
+  root net that drives 167 registers. Sign-off's SS table puts
+  ``u_ring_control/ring_out_data[0,1,3,6]`` at 453.9 ps, 38 ps after the
+  next register (415.6 ps) and 55 ps after the mean, and
+  ``u_ring_control/incoming[22]`` earliest at 373.4 ps. Whether those
+  registers are on a raised chain that the routed wire undoes, or on one
+  that the search misses, has not been traced.
 * Flat hold with the ECO'd dispatch, -4.3 ps from ``pipe3_req_valid`` into
   ``u_dispatch/u_lane3/in_valid``. The ECO's hold round works on the
   dispatch alone with its port budgets, where it reads +4.4 ps; the top's
