@@ -361,7 +361,8 @@ dispatch_eco-handoff: dispatch_eco-build
 	@echo "$(HANDOFF)/dispatch_eco: `ls $(HANDOFF)/dispatch_eco | tr '\n' ' '`"
 
 build/dispatch_eco/eco.odb: build/dispatch/final.odb flow/dispatch/eco_override.tcl $(flow_common) \
-    flow/dispatch/setup.tcl flow/dispatch/clock.tcl $(call sdc_files,dispatch)
+    flow/dispatch/eco_override_timing.tcl flow/dispatch/eco_override_vt.tcl flow/dispatch/port_hold.tcl \
+    flow/eco_route.tcl flow/extract.tcl flow/dispatch/setup.tcl flow/dispatch/clock.tcl $(call sdc_files,dispatch)
 	@mkdir -p build/dispatch_eco/logs build/dispatch_eco/reports
 	@echo "dispatch_eco route: running, log in build/dispatch_eco/logs/eco.log"
 	@$(eco_flow) $(eco_openroad) flow/dispatch/eco_override.tcl > build/dispatch_eco/logs/eco.log 2>&1 \

@@ -38,3 +38,12 @@ set_clock_uncertainty -setup [expr {28 + 34}] [get_pins u_walker*/clk]
 # that path as flat timing does, and hold repair, which adds no buffer that
 # breaks setup, stops where setup runs out.
 set_clock_uncertainty -setup [expr {28 + 25}] [get_pins u_dispatch/clk]
+
+# A clock uncertainty set on a pin replaces the clock's own at that pin,
+# hold included, so the two setup figures above left every path captured at
+# a partition's clk pin with no hold uncertainty at all in the flow, where
+# sign-off and flat timing take the clock's 8 ps. In run 56's trial top,
+# the flow's final stage read +23.6 ps at FF from pipe3_req_valid into
+# dispatch with none, and flat timing -2.0 ps on the same path. The pins
+# keep the clock's hold uncertainty.
+set_clock_uncertainty -hold 8 [get_pins {u_walker*/clk u_dispatch/clk}]

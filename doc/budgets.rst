@@ -354,6 +354,29 @@ margin of 22 ps, -0.9 ps extracted in sign-off). Flat timing then keeps the
 paths from the top's pipe and scan ports and from its stations into a
 partition's first registers above zero.
 
+That margin was 8 ps short on every path captured at a partition's ``clk``
+pin until run 57. The top's flow constraints give those pins more setup
+uncertainty (next section), and a clock uncertainty set on a pin replaces
+the clock's own there, hold included, so the flow's hold repair saw no hold
+uncertainty on those paths where sign-off and flat timing take 8 ps. In a
+trial top built on run 56's partitions, the flow read +23.6 ps at FF from
+``pipe3_req_valid`` into the dispatch and flat timing -2.0 ps on the same
+path, which puts the view's share at 17.6 ps once the 8 ps are counted. The
+flow's constraints now set the clock's 8 ps of hold uncertainty on those
+pins again.
+
+The owner-override ECO routes the whole dispatch again, and a port's path
+to its first register can come out shorter than in the frozen dispatch
+whose view the top's hold repair was chosen against. In run 55 flat hold
+with the ECO'd dispatch read -4.3 ps from ``pipe3_req_valid`` where the
+frozen engine read +1.5 ps. The ECO's timing round therefore holds each data
+port's hold slack in the dispatch's own analysis at the frozen dispatch's
+figure, less 0.5 ps, or at 28 ps, whichever is less. The floor is twice the
+14.3 ps by which flat timing read that port below the partition's own
+figure in run 55 (+15.8 ps alone, +1.5 ps flat); held to the frozen figure at
+every port, the round added 307 hold buffers in a trial on run 56's
+dispatch, on ports with up to 85 ps to spare, and 85 with the floor.
+
 Setup at a partition's inputs
 -----------------------------
 

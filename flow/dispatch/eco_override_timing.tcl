@@ -77,7 +77,98 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
 # flavour had its nets routed again by the global router, which cost setup
 # (a trial on run 53's dispatch: +6.0 ps with estimates, -14.8 ps
 # extracted). Hold repair adds delay buffers only.
+#
+# Each data port keeps its frozen hold slack up to a floor (port_hold.tcl).
+# The frozen dispatch's table comes from its final database and extraction
+# in a session of its own. A port below its target has its minimum port
+# delay lowered for the repair by what brings the repair's target to that
+# figure, and set back after it.
+source $flow_dir/dispatch/port_hold.tcl
+set frozen_ports $reports/eco_port_hold_frozen.txt
+exec env PORT_HOLD_DB=[file dirname $build_dir]/dispatch/final.odb \
+  PORT_HOLD_SPEF=[file dirname $build_dir]/dispatch/final.spef PORT_HOLD_OUT=$frozen_ports \
+  openroad -exit -no_init -no_splash -threads 1 $flow_dir/dispatch/port_hold.tcl \
+  >& $build_dir/logs/eco_port_hold.log
+set frozen_slacks {}
+set channel [open $frozen_ports]
+foreach line [split [string trim [read $channel]] \n] {
+  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> port slack] } {
+    error "eco timing: unparsed line in $frozen_ports: $line"
+  }
+  dict set frozen_slacks $port $slack
+}
+close $channel
+
+# Ports short of their target: the frozen figure less the tolerance, or
+# the floor, whichever is less (port_hold.tcl)
+proc port_shortfalls { } {
+  global frozen_slacks port_hold_tolerance port_hold_floor
+  set short {}
+  dict for {port slack} [port_hold_slacks] {
+    if { ![dict exists $frozen_slacks $port] } {
+      error "eco timing: port $port is not in the frozen dispatch's table"
+    }
+    set frozen [dict get $frozen_slacks $port]
+    set target [expr {min($frozen - $port_hold_tolerance, $port_hold_floor)}]
+    if { $slack < $target } {
+      dict set short $port [list $frozen $slack $target]
+    }
+  }
+  if { [dict size [port_hold_slacks]] != [dict size $frozen_slacks] } {
+    error "eco timing: [dict size [port_hold_slacks]] data ports here, [dict size $frozen_slacks] in the frozen table"
+  }
+  return $short
+}
+
+# The port delays as the constraints set them, one line a port and edge
+# (write_sdc); a line for a port is evaluated again with its value lowered,
+# without -add_delay, which would keep the smaller of the two values and so
+# never set the delay back (a probe on run 56's dispatch).
+set sdc_copy $build_dir/eco_port_delays.sdc
+write_sdc -no_timestamp $sdc_copy
+set channel [open $sdc_copy]
+set delay_lines {}
+foreach line [split [read $channel] \n] {
+  if { [regexp {^set_(input|output)_delay (-?[0-9.]+) (.* -min .*\[get_ports \{([^ {}]+)\}\])$} $line \
+          -> direction value rest port] } {
+    dict lappend delay_lines $port [list $direction $value $rest]
+  }
+}
+close $channel
+file delete $sdc_copy
+proc set_port_min_delay { port lower } {
+  global delay_lines
+  if { ![dict exists $delay_lines $port] } {
+    error "eco timing: no minimum port delay for $port in the constraints"
+  }
+  foreach entry [dict get $delay_lines $port] {
+    lassign $entry direction value rest
+    eval "set_${direction}_delay [expr {$value - $lower}] [string map {{ -add_delay } { }} $rest]"
+  }
+}
+
+set short_before [port_shortfalls]
+dict for {port figures} $short_before {
+  lassign $figures frozen slack target
+  set lower [expr {max(0.0, $target - $timing_hold_margin)}]
+  set_port_min_delay $port $lower
+}
+puts "eco timing: [dict size $short_before] ports below their target\
+  ([join [lrange [dict keys $short_before] 0 9] {, }])"
+
 repair_timing -hold -hold_margin $timing_hold_margin -verbose
+dict for {port figures} $short_before {
+  set_port_min_delay $port 0.0
+}
+set short_after [port_shortfalls]
+set port_line "port hold: [dict size $short_before] data ports below the frozen dispatch's hold slack less\
+  $port_hold_tolerance ps and below $port_hold_floor ps before the repair, [dict size $short_after] after\
+  (changed nets estimated)"
+dict for {port figures} $short_after {
+  lassign $figures frozen slack
+  append port_line [format "; %s %.1f ps against %.1f" $port $slack $frozen]
+}
+puts "eco timing: $port_line"
 puts "eco timing: after repair (extracted, changed nets estimated): [slack_figures]"
 
 eco_legalize
@@ -133,6 +224,14 @@ write_spef $build_dir/eco_timing_after.spef
 read_extracted $build_dir/eco_timing_after.spef
 set after [slack_figures]
 puts "eco timing: after (extracted): $after"
+set short_final [port_shortfalls]
+set port_final "port hold, extracted: [dict size $short_final] data ports below the frozen dispatch's hold slack less\
+  $port_hold_tolerance ps and below $port_hold_floor ps"
+dict for {port figures} $short_final {
+  lassign $figures frozen slack
+  append port_final [format "; %s %.1f ps against %.1f" $port $slack $frozen]
+}
+puts "eco timing: $port_final"
 
 # Setup still short of the margin: the threshold round, on this
 # extraction, in a session of its own
@@ -157,6 +256,8 @@ write_summary eco_timing [list \
   "before: $before (extracted)" \
   "after: $after (extracted)" \
   "timing repair: $changes" \
+  $port_line \
+  $port_final \
   "$rerouted nets routed again, $violations router violations, route $route_minutes min ($attempts attempts)" \
   {*}$threshold_lines \
   "stage $minutes min"]

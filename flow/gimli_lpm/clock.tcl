@@ -146,6 +146,13 @@ proc registers_below { net } {
 # port skew. The first repair buffer of each such chain is fed from higher
 # up the tree, one level at a time, as long as that brings its registers
 # nearer the mean arrival of the clock's registers.
+# The far-sink buffers that the tree stage itself adds on the tree's own
+# nets (split_far_sinks) head such chains too, though their output nets
+# carry the clock's name: in run 55 ring_out_data[0,1,3,6] at x = 248 um hung
+# on clknet_4_2__leaf_ring_clk_regs_far_0_buffer, fed over 120 um from its
+# leaf buffer at x = 127 um, and were clocked 55.4 ps after the mean at SS
+# in sign-off (52.9 ps at the tree stage with placement estimates, run 56);
+# the search took only the chains behind repair buffers and passed it by.
 proc raise_far_chains { } {
   global sparse_clocks
   set block [ord::get_db_block]
@@ -167,7 +174,8 @@ proc raise_far_chains { } {
           continue
         }
         set out [[$inst findITerm Y] getNet]
-        if { $out ne "NULL" && ![string match *${clock_name}* [$out getName]] } {
+        if { $out ne "NULL" && (![string match *${clock_name}* [$out getName]]
+                                || [string match *_far_*_buffer [$inst getName]]) } {
           lappend heads $inst
         }
       }
