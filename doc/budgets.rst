@@ -365,6 +365,19 @@ path, which puts the view's share at 17.6 ps once the 8 ps are counted. The
 flow's constraints now set the clock's 8 ps of hold uncertainty on those
 pins again.
 
+On the pipe request valid ports the top cannot add the delay that flat
+timing asks for. Each valid fans out inside the dispatch both to the lane
+logic, whose setup takes most of the budget, and to registers with 160 to
+230 ps of setup to spare (the lane's ``in_valid``, the reorder buffers'
+allocation and tag registers, run 56), and a delay at the top lands on both.
+In the trial top above, whose flow kept the 8 ps, the top's route stage
+could not keep its hold margin on ``pipe0_req_valid`` against setup, and
+flat timing read -10.0 ps into ``u_reorder0``'s allocation register, 24.4 ps
+below the partition's own +14.4 ps. The dispatch's flow therefore repairs
+hold on ``pipe*_req_valid`` as if they arrived 25 ps ahead of their budget,
+which puts the delay on those short branches inside the partition. The
+budget itself stays at 0 ps, and sign-off checks the partition against it.
+
 The owner-override ECO routes the whole dispatch again, and a port's path
 to its first register can come out shorter than in the frozen dispatch
 whose view the top's hold repair was chosen against. In run 55 flat hold

@@ -89,3 +89,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 55,gimli_lpm,clean make signoff at ba1fece with 1047 partition-input buffers: SIGNOFF PASS; own port skew ring_clk 55.4 ps at SS,35.8,0.0,20.8,0 gcells,0,699.0,,55-clean-signoff.rst
 55,dispatch_eco,clean make signoff at ba1fece: owner-override ECO SIGNOFF PASS (0.015% of instances changed),7.1,0.0,4.4,0 gcells,0,4652.6,54.3,55-clean-signoff.rst
 55,engine,"own checks: scan four-state gating idle (10.6%) flat (setup +30.7 ps, hold +1.5 ps) PASS; flat with the ECO FAIL (hold -4.3 ps on pipe3_req_valid); targets FAIL (top ring_clk port skew 55.4 ps)",30.7,0.0,1.5,,,,,55-clean-signoff.rst
+56,walker,make signoff at 91603bf (run 55's flow) on a new machine: SIGNOFF PASS with the lock; figures as run 55's,21.3,0.0,1.7,0 gcells,0,,,56-trials.rst
+56,gimli_lpm,trial tree stage with the far-sink buffers as chain heads on run 56's placement: ring_clk port skew 22.3 ps at SS by the flow's extraction (52.9 ps before the raise); flat hold -2.0 ps on pipe3_req_valid; the flow's final figures,16.4,0.0,11.0,0 gcells,0,,,56-trials.rst
+56,gimli_lpm,trial as above with the clock's 8 ps hold uncertainty at the partitions' clk pins: flat hold -10.0 ps from pipe0_req_valid into u_reorder0 (setup +14.2 ps); the flow's final figures,20.6,0.0,8.1,0 gcells,0,,,56-trials.rst
+56,dispatch_eco,trial timing round with each port held at its frozen hold slack or 28 ps: 85 hold buffers (0.25%); none short after extraction; after the threshold round,5.9,0.0,4.4,,0,,,56-trials.rst
