@@ -93,3 +93,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 56,gimli_lpm,trial tree stage with the far-sink buffers as chain heads on run 56's placement: ring_clk port skew 22.3 ps at SS by the flow's extraction (52.9 ps before the raise); flat hold -2.0 ps on pipe3_req_valid; the flow's final figures,16.4,0.0,11.0,0 gcells,0,,,56-trials.rst
 56,gimli_lpm,trial as above with the clock's 8 ps hold uncertainty at the partitions' clk pins: flat hold -10.0 ps from pipe0_req_valid into u_reorder0 (setup +14.2 ps); the flow's final figures,20.6,0.0,8.1,0 gcells,0,,,56-trials.rst
 56,dispatch_eco,trial timing round with each port held at its frozen hold slack or 28 ps: 85 hold buffers (0.25%); none short after extraction; after the threshold round,5.9,0.0,4.4,,0,,,56-trials.rst
+57,walker,clean make signoff at 2749e03: SIGNOFF PASS,21.4,0.0,0.5,0 gcells,0,3088.4,52.23,57-clean-signoff.rst
+57,dispatch,clean make signoff at 2749e03: SIGNOFF FAIL on electrical (slew 325.9 ps against 320 on 20 pins of u_reorder3/net4911 at SS after the eco stage's full reroute),5.4,0.0,5.6,0 gcells,0,4653.6,54.31,57-clean-signoff.rst
+57,gimli_lpm,clean make signoff at 2749e03: SIGNOFF FAIL on levels alone (dispatch's run FAIL); own port skew ring_clk 9.5 ps and clk 11.1 ps at SS,41.6,0.0,19.0,0 gcells,0,,,57-clean-signoff.rst
+57,dispatch_eco,clean make signoff at 2749e03: owner-override ECO SIGNOFF PASS (0.36% of instances changed; 72 hold buffers from the port-hold round),5.9,0.0,4.4,0 gcells,0,,54.36,57-clean-signoff.rst
+57,engine,"flat timing PASS (setup +21.3 ps, hold +6.3 ps) and with the ECO'd dispatch PASS (setup +31.7 ps, hold +5.5 ps), run from run 57's databases by hand; targets 0 failed; make signoff's own checks stopped at landing",21.3,0.0,6.3,,,,,57-clean-signoff.rst

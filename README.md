@@ -69,10 +69,12 @@ standard library.
 
 ## Targets
 
-Figures come from run 55 (`runs/55-clean-signoff.rst`): one `make signoff`
-from a clean clone of commit ba1fece with an empty build folder, no step run
-again by hand (88 minutes on 15 cores). Rows that name run 54 were not read
-again from run 55's reports.
+Figures come from run 57 (`runs/57-clean-signoff.rst`): one `make signoff`
+from a clean clone of commit 2749e03 with an empty build folder, no step run
+again by hand, whose sign-off verdicts were all in after 168 minutes on 15
+cores. Its own checks were stopped before they finished: flat timing and
+the targets check were run by hand on its databases, and rows that name an
+earlier run (54 or 55) were not read again from run 57.
 Timing is signed off with extracted parasitics and 5% OCV, setup at SS and
 hold at FF, in both modes. Paths that touch an SRAM rest on its
 typical-only view with a 10% derate, and power and drop figures that
@@ -84,24 +86,24 @@ contain SRAMs rest on their Liberty alone; both are estimates. Release 1.0
 | Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 55, bench `test=workload` |
 | Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 55, bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
-| Core clock, 943 ps: walker | setup at SS, hold at FF | +21.3 ps; hold +1.7 ps | 55 |
-| Core clock: dispatch | setup at SS, hold at FF | +3.3 ps; hold +4.2 ps | 55 |
-| Core clock: top | setup at SS, hold at FF | +35.8 ps; hold +20.8 ps | 55 |
-| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +7.1 ps; hold +4.4 ps | 55 |
-| Core clock: flat, the frozen engine | setup and hold, both modes | setup +30.7 ps at SS; hold +1.5 ps at FF (shift mode: +144.2 and +1.5 ps) | 55, own flat timing |
-| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +31.0 ps at SS; **hold -4.3 ps at FF** (both modes) | 55, own flat timing |
-| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.30% | 55, own targets |
+| Core clock, 943 ps: walker | setup at SS, hold at FF | +21.4 ps; hold +0.5 ps | 57 |
+| Core clock: dispatch | setup at SS, hold at FF | +5.4 ps; hold +5.6 ps | 57 |
+| Core clock: top | setup at SS, hold at FF | +41.6 ps; hold +19.0 ps | 57 |
+| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +5.9 ps; hold +4.4 ps | 57 |
+| Core clock: flat, the frozen engine | setup and hold, both modes | setup +21.3 ps at SS; hold +6.3 ps at FF (shift mode: +132.0 and +6.3 ps) | 57, flat timing by hand |
+| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +31.7 ps at SS; hold +5.5 ps at FF (shift mode: +132.0 and +5.5 ps) | 57, flat timing by hand |
+| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.31% | 57, targets by hand |
 | Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 (the ECO's the same) | 55 |
-| SLVT share | at most 28% | walker 0.66%, dispatch 2.46%, top 0.80%; engine 1.16% of 123,796 cells | 55, own targets |
-| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.7 and 22.7 ps, top 7.4 and **55.4 ps** at SS | 55, own targets |
+| SLVT share | at most 28% | walker 0.66%, dispatch 2.47%, top 0.59%; engine 1.15% of 123,926 cells | 57, targets by hand |
+| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.6 and 22.8 ps, top 11.1 and 9.5 ps at SS | 57, targets by hand |
 | Clock-pin slew at TT | 60 ps | walker 31.8 ps, dispatch 21.6 ps, top 21.8 ps | 54 |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.18%; sum 1.55% | 55, own targets |
-| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.6% (walker 7.5%, dispatch 16.0%, top 22.1%) | 55, own idle power |
-| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW (ECO 30.5 mW), top 170.7 mW | 55 |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.18%; sum 1.55% | 57, targets by hand |
+| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.6% (walker 7.5%, dispatch 16.0%, top 22.1%) | 55, not run on run 57 |
+| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW (ECO 30.5 mW), top 170.7 mW | 57 |
 | Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 54 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 54 |
-| ECO: changed instances | under 3% of the partition's | 0.015% (5 of 33,751: 2 hold buffers added, 3 cells swapped to another threshold flavour in place) | 54 |
-| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 123,796 at every level, routed | 55 |
+| ECO: changed instances | under 3% of the partition's | 0.36% (sign-off's count), with 72 hold buffers from the port-hold round and 51 cells swapped to another threshold flavour in place | 57 |
+| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 123,926 at every level, routed | 57 |
 
 Figures in bold miss their target; the status section says where each
 stands.
@@ -112,53 +114,56 @@ choice of `QUEUE_DEPTH` (12).
 
 ## Status
 
-**Every level is signed off by the sign-off command in run 55**, one
-`make signoff` from a clean clone of commit ba1fece with no step run again:
-`walker`, `dispatch`, `gimli_lpm` and the owner-override ECO on the dispatch
-(`dispatch_eco`) each give SIGNOFF PASS. **Two of the project's own targets
-are not met**: the top's `ring_clk` port skew (55.4 ps against 30 ps) and
-flat hold with the ECO'd dispatch (-4.3 ps). Flat timing of the frozen
-engine passes in both modes. Release 1.0 (tag `v1.0`, run 52) is the
-released engine.
+**Run 57 does not sign off the engine.** One `make signoff` from a clean
+clone of commit 2749e03 gives SIGNOFF PASS for `walker` and for the
+owner-override ECO (`dispatch_eco`), and **SIGNOFF FAIL for `dispatch`**, on
+slew alone (20 pins at 325.9 ps against 320 ps at SS, all on one net of
+`u_reorder3`), and therefore for `gimli_lpm`, whose only failing check is
+its levels check on the dispatch's run. Run 55 (commit ba1fece) signed off
+every level but missed two of the project's own targets; run 57's changes
+close both, and the dispatch's slew is the open item. Release 1.0 (tag
+`v1.0`, run 52) is the released engine.
 
 | Level | Verdict | Failing or open checks | Run |
 |---|---|---|---|
-| `walker` | PASS | none (27 checks pass) | 55 |
-| `dispatch` | PASS | none (27 checks pass) | 55 |
-| `gimli_lpm` | PASS | none (28 checks pass) | 55 |
-| `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.015% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 55 |
+| `walker` | PASS | none (27 checks pass) | 57 |
+| `dispatch` | **FAIL** | electrical: slew 325.9 ps against 320 ps at SS on `u_reorder3/net4911` (20 pins at SS, 25 at FF) | 57 |
+| `gimli_lpm` | **FAIL** | levels: the dispatch's run is FAIL; the other 27 checks pass | 57 |
+| `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.36% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 57 |
 
-The project's own checks (run 55, `build/signoff/own/`):
+The project's own checks on run 57's databases. `make signoff` was stopped
+before its own checks finished; the two below were run by hand with the
+same scripts and inputs:
 
 | Check | Result |
 |---|---|
-| scan shift, every level | PASS |
-| four-state reset | PASS |
-| clock gating | PASS |
-| flat timing, the frozen engine | PASS: setup +30.7 ps at SS, hold +1.5 ps at FF (`pipe3_req_valid` into dispatch) |
-| flat timing with the ECO'd dispatch | FAIL: hold -4.3 ps at FF, `pipe3_req_valid` into `u_dispatch/u_lane3/in_valid`; setup +31.0 ps |
-| targets | FAIL: the top's `ring_clk` port skew, 55.4 ps at SS; utilization, SLVT, the other port skews and the sums of drops pass |
-| idle power | PASS: engine 10.6% |
+| flat timing, the frozen engine | PASS: setup +21.3 ps at SS, hold +6.3 ps at FF |
+| flat timing with the ECO'd dispatch | PASS: setup +31.7 ps at SS, hold +5.5 ps at FF |
+| targets | PASS: utilization, SLVT, every port skew (the top's `ring_clk` 9.5 ps) and the sums of drops |
+| scan shift, four-state reset, clock gating, idle power | not run on run 57's databases (run 55: all PASS) |
 
-Closed in run 55:
+Closed in run 57:
 
-- Flat setup into `u_walker3`'s wake (-21.6 ps in run 54, +30.7 ps now):
-  the top's tree stage puts a BUFx4 beside each partition data input whose
-  edge exceeds 50 ps at SS (1,047 inputs).
-- Flat hold on the pipe inputs (-1.8 ps in run 54, +1.5 ps now). No change
-  was aimed at it; the margin is thin.
-- The walker's `ring_clk` port skew (35.7 ps in run 54, 16.2 ps now): every
-  `ring_clk` register is a candidate for the tree stage's early-register
-  buffer.
+- The top's `ring_clk` port skew (55.4 ps in run 55, 9.5 ps now): the
+  far-chain search of the top's tree stage takes the tree stage's own
+  far-sink buffers too (run 56 traced `ring_out_data[0,1,3,6]` to one fed
+  over 120 um from its leaf).
+- Flat hold with the ECO'd dispatch (-4.3 ps in run 55, +5.5 ps now): the
+  ECO's timing round keeps each data port's hold slack at the frozen
+  dispatch's figure or 28 ps.
+- Flat hold on the pipe valid ports (+1.5 ps in run 55; the worst flat hold
+  path is now inside a walker at +6.3 ps): the dispatch's flow repairs hold
+  on `pipe*_req_valid` 25 ps ahead of its budget, and the top's flow keeps
+  the clock's 8 ps of hold uncertainty at the partitions' `clk` pins (the
+  budget document, hold at a partition's inputs).
 
 Open (each in `signoff/pending` with its figure and records):
 
-- The top's `ring_clk` port skew (55.4 ps; 15.5 ps in run 52, 46.4 ps in
-  run 54): which registers are late has not been traced.
-- Flat hold with the ECO'd dispatch (-4.3 ps on the endpoint where the
-  frozen engine has +1.5 ps): the ECO's hold round sees the dispatch alone
-  with its port budgets.
+- The dispatch's slew on `u_reorder3/net4911`, a BUFx10 with 77 loads. The
+  partition's eco stage routes every net again after its repair, and its
+  own extraction after that route reads the miss but does not act on it.
 
-The hand-off views of run 55, all three frozen levels and the ECO'd
-dispatch with each level's sign-off report and verdict lines, were built by
-the targets that `make handoff` and `make signoff` run (`build/handoff/`).
+The hand-off views of run 57, all three frozen levels and the ECO'd
+dispatch, were built by the targets that `make handoff` and `make signoff`
+run (`build/handoff/`); the sign-off reports are copied there once
+`make signoff`'s own checks finish, which they did not in run 57.
