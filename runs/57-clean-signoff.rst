@@ -74,10 +74,15 @@ failed``. The port skews at SS::
 The walker's port skews at SS are 8.5 ps (``clk``) and 16.2 ps
 (``ring_clk``). Its sign-off hold figure is +0.5 ps where run 55's was
 +1.7 ps, though none of its inputs changed; that difference was not traced.
-Scan shift, four-state, clock gating and idle power were not run on run 57's
-databases: the scan chains and the gating are as in run 55 at RTL and
-netlist level, but the dispatch's and the top's netlists differ by hold
-buffers, so those results are not carried over.
+``make signoff``'s own run had given these before it was stopped::
+
+    own check scan-walker: PASS
+    own check scan-dispatch: PASS
+    own check scan-gimli_lpm: PASS
+    own check xprop: PASS
+    own check gating: PASS
+
+Idle power was not run on run 57's databases.
 
 What changed, and what it gained
 --------------------------------

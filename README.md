@@ -132,15 +132,16 @@ close both, and the dispatch's slew is the open item. Release 1.0 (tag
 | `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.36% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 57 |
 
 The project's own checks on run 57's databases. `make signoff` was stopped
-before its own checks finished; the two below were run by hand with the
-same scripts and inputs:
+before its own checks finished: scan, four-state and gating ran in it, and
+flat timing and targets were run by hand with the same scripts and inputs:
 
 | Check | Result |
 |---|---|
 | flat timing, the frozen engine | PASS: setup +21.3 ps at SS, hold +6.3 ps at FF |
 | flat timing with the ECO'd dispatch | PASS: setup +31.7 ps at SS, hold +5.5 ps at FF |
 | targets | PASS: utilization, SLVT, every port skew (the top's `ring_clk` 9.5 ps) and the sums of drops |
-| scan shift, four-state reset, clock gating, idle power | not run on run 57's databases (run 55: all PASS) |
+| scan shift (every level), four-state reset, clock gating | PASS (`make signoff`'s own run) |
+| idle power | not run on run 57's databases (run 55: PASS, engine 10.6%) |
 
 Closed in run 57:
 
