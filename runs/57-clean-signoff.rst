@@ -81,8 +81,13 @@ The walker's port skews at SS are 8.5 ps (``clk``) and 16.2 ps
     own check scan-gimli_lpm: PASS
     own check xprop: PASS
     own check gating: PASS
+    own check flat: PASS
+    own check flat-eco: PASS
+    own check targets: PASS
 
-Idle power was not run on run 57's databases.
+The flat and targets figures of ``make signoff``'s own run are those above.
+Idle power, the last own check, was running when the run was stopped at
+landing, so it has no result from run 57.
 
 What changed, and what it gained
 --------------------------------

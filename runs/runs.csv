@@ -97,4 +97,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 57,dispatch,clean make signoff at 2749e03: SIGNOFF FAIL on electrical (slew 325.9 ps against 320 on 20 pins of u_reorder3/net4911 at SS after the eco stage's full reroute),5.4,0.0,5.6,0 gcells,0,4653.6,54.31,57-clean-signoff.rst
 57,gimli_lpm,clean make signoff at 2749e03: SIGNOFF FAIL on levels alone (dispatch's run FAIL); own port skew ring_clk 9.5 ps and clk 11.1 ps at SS,41.6,0.0,19.0,0 gcells,0,,,57-clean-signoff.rst
 57,dispatch_eco,clean make signoff at 2749e03: owner-override ECO SIGNOFF PASS (0.36% of instances changed; 72 hold buffers from the port-hold round),5.9,0.0,4.4,0 gcells,0,,54.36,57-clean-signoff.rst
-57,engine,"flat timing PASS (setup +21.3 ps, hold +6.3 ps) and with the ECO'd dispatch PASS (setup +31.7 ps, hold +5.5 ps), run from run 57's databases by hand; targets 0 failed; make signoff's own checks stopped at landing",21.3,0.0,6.3,,,,,57-clean-signoff.rst
+57,engine,"own checks: scan four-state gating PASS; flat PASS (setup +21.3 ps, hold +6.3 ps); flat with the ECO PASS (setup +31.7 ps, hold +5.5 ps); targets PASS (top ring_clk port skew 9.5 ps); idle not finished when the run was stopped at landing",21.3,0.0,6.3,,,,,57-clean-signoff.rst

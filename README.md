@@ -72,9 +72,8 @@ standard library.
 Figures come from run 57 (`runs/57-clean-signoff.rst`): one `make signoff`
 from a clean clone of commit 2749e03 with an empty build folder, no step run
 again by hand, whose sign-off verdicts were all in after 168 minutes on 15
-cores. Its own checks were stopped before they finished: flat timing and
-the targets check were run by hand on its databases, and rows that name an
-earlier run (54 or 55) were not read again from run 57.
+cores. It was stopped during its last own check (idle power); rows that
+name an earlier run (54 or 55) were not read again from run 57.
 Timing is signed off with extracted parasitics and 5% OCV, setup at SS and
 hold at FF, in both modes. Paths that touch an SRAM rest on its
 typical-only view with a 10% derate, and power and drop figures that
@@ -90,14 +89,14 @@ contain SRAMs rest on their Liberty alone; both are estimates. Release 1.0
 | Core clock: dispatch | setup at SS, hold at FF | +5.4 ps; hold +5.6 ps | 57 |
 | Core clock: top | setup at SS, hold at FF | +41.6 ps; hold +19.0 ps | 57 |
 | Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +5.9 ps; hold +4.4 ps | 57 |
-| Core clock: flat, the frozen engine | setup and hold, both modes | setup +21.3 ps at SS; hold +6.3 ps at FF (shift mode: +132.0 and +6.3 ps) | 57, flat timing by hand |
-| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +31.7 ps at SS; hold +5.5 ps at FF (shift mode: +132.0 and +5.5 ps) | 57, flat timing by hand |
-| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.31% | 57, targets by hand |
+| Core clock: flat, the frozen engine | setup and hold, both modes | setup +21.3 ps at SS; hold +6.3 ps at FF (shift mode: +132.0 and +6.3 ps) | 57, own flat timing |
+| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +31.7 ps at SS; hold +5.5 ps at FF (shift mode: +132.0 and +5.5 ps) | 57, own flat timing |
+| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.31% | 57, own targets |
 | Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 (the ECO's the same) | 55 |
-| SLVT share | at most 28% | walker 0.66%, dispatch 2.47%, top 0.59%; engine 1.15% of 123,926 cells | 57, targets by hand |
-| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.6 and 22.8 ps, top 11.1 and 9.5 ps at SS | 57, targets by hand |
+| SLVT share | at most 28% | walker 0.66%, dispatch 2.47%, top 0.59%; engine 1.15% of 123,926 cells | 57, own targets |
+| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.6 and 22.8 ps, top 11.1 and 9.5 ps at SS | 57, own targets |
 | Clock-pin slew at TT | 60 ps | walker 31.8 ps, dispatch 21.6 ps, top 21.8 ps | 54 |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.18%; sum 1.55% | 57, targets by hand |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.18%; sum 1.55% | 57, own targets |
 | Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.6% (walker 7.5%, dispatch 16.0%, top 22.1%) | 55, not run on run 57 |
 | Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW (ECO 30.5 mW), top 170.7 mW | 57 |
 | Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 54 |
@@ -132,15 +131,16 @@ close both, and the dispatch's slew is the open item. Release 1.0 (tag
 | `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.36% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 57 |
 
 The project's own checks on run 57's databases. `make signoff` was stopped
-before its own checks finished: scan, four-state and gating ran in it, and
-flat timing and targets were run by hand with the same scripts and inputs:
+during its last own check (idle power); every other own check ran in it,
+and flat timing and targets were also run by hand beforehand, with the same
+figures:
 
 | Check | Result |
 |---|---|
 | flat timing, the frozen engine | PASS: setup +21.3 ps at SS, hold +6.3 ps at FF |
 | flat timing with the ECO'd dispatch | PASS: setup +31.7 ps at SS, hold +5.5 ps at FF |
 | targets | PASS: utilization, SLVT, every port skew (the top's `ring_clk` 9.5 ps) and the sums of drops |
-| scan shift (every level), four-state reset, clock gating | PASS (`make signoff`'s own run) |
+| scan shift (every level), four-state reset, clock gating | PASS |
 | idle power | not run on run 57's databases (run 55: PASS, engine 10.6%) |
 
 Closed in run 57:
