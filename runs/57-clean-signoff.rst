@@ -7,11 +7,11 @@ What was run
 ``make signoff`` from a clean clone of commit 2749e03 with an empty build
 folder, on 15 cores, from 20:14, with no step run again by hand. Every level
 was built from its RTL and each level's sign-off ran once, the ECO's too.
-The sign-off verdicts were in by 23:02. ``make signoff``'s own checks had
-not finished when this record landed and were stopped with it; flat timing
-(both dispatches) and the targets check were run by hand on the run's
-databases, with the same scripts and the same inputs that the own checks
-take. The clone's ``runs/signoff.csv`` (written by ``signoff run
+The sign-off verdicts were in by 23:02. The run was stopped at landing
+during its last own check (idle power). Flat timing (both dispatches) and
+the targets check were also run by hand on the run's databases before the
+own run reached them, with the same scripts and inputs and the same
+figures. The clone's ``runs/signoff.csv`` (written by ``signoff run
 --record``) is the committed one.
 
 Verdicts
