@@ -103,8 +103,14 @@ set start [clock seconds]
 # placement: with no margin, a BUFx16f at the driver end of a 95 um wire
 # left 449 ps at its far load once routed (run 46).
 # Nets within 5% of the library's 320 ps are taken too: one at 320.7 ps in
-# sign-off had passed this stage's extraction (run 45).
-set_max_transition 304 [current_design]
+# sign-off had passed this stage's extraction (run 45). A level whose whole
+# netlist is routed again in this stage takes nets from a lower slew of its
+# own (eco_slew_pick in its eco settings), since the new route can change a
+# net's far-load slew well beyond that margin.
+if { ![info exists eco_slew_pick] } {
+  set eco_slew_pick 304
+}
+set_max_transition $eco_slew_pick [current_design]
 tee -quiet -variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set missed_nets {}
 foreach line [split $report \n] {
@@ -122,7 +128,8 @@ if { [info exists max_wire_length] } {
 foreach name [dict keys $missed_nets] {
   rsz::repair_net_cmd [get_nets $name] $wire_length $slew_margin $cap_margin
 }
-puts "eco: [dict size $missed_nets] nets over a limit repaired: [dict keys $missed_nets]"
+puts "eco: [dict size $missed_nets] nets over a limit (slew from $eco_slew_pick ps) repaired: [dict keys $missed_nets]"
+set_max_transition 304 [current_design]
 
 # Hold, on the endpoints under a margin of 2 ps. The nets left alone keep
 # their wires and read the same extraction in sign-off, so only the wires

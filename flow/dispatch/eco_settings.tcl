@@ -5,3 +5,12 @@
 # again after every net of the markers lost its wire (run 49). The whole
 # level is therefore routed again within its guides.
 set eco_reroute_all 1
+
+# The full route can leave a net's far loads much slower than the route
+# stage did: in run 57 it raised those of u_reorder3/net4911 (a BUFx10 with
+# 77 loads) from 227 to 326 ps at SS, over the library's 320 ps, with the
+# net's extracted capacitance and resistance within 3% of what they had
+# been (25.8 and 25.4 fF, 10.1 and 9.9 kohm); the other 33 nets over 200 ps
+# moved by 7% at most. The repair therefore takes every net from 224 ps,
+# the 320 ps divided by that rise of 1.43 (11 nets on run 57's route).
+set eco_slew_pick 224
