@@ -209,6 +209,16 @@ if { $violations > 0 } {
       incr rerouted
     }
   }
+  # A detailed route within the incremental global route's guides left the
+  # same 66 markers as the incremental route itself in run 58 (shorts
+  # between pipe input nets on M5 at the west edge, and around the new hold
+  # buffers 9 to 11 um in): the whole partition gets a new global route
+  # first, as in the ECO's own route (eco_override.tcl), and that routed
+  # clean.
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
+  pin_access
+  global_route -allow_congestion -critical_nets_percentage 10 -resistance_aware
   tee -file $reports/eco_timing_full.log [list detailed_route -output_drc $reports/eco_timing_drc.rpt \
     -drc_report_iter_step 1 -verbose 1]
   set violations [detailed_route_num_drvs]
