@@ -98,3 +98,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 57,gimli_lpm,clean make signoff at 2749e03: SIGNOFF FAIL on levels alone (dispatch's run FAIL); own port skew ring_clk 9.5 ps and clk 11.1 ps at SS,41.6,0.0,19.0,0 gcells,0,,,57-clean-signoff.rst
 57,dispatch_eco,clean make signoff at 2749e03: owner-override ECO SIGNOFF PASS (0.36% of instances changed; 72 hold buffers from the port-hold round),5.9,0.0,4.4,0 gcells,0,,54.36,57-clean-signoff.rst
 57,engine,"own checks: scan four-state gating PASS; flat PASS (setup +21.3 ps, hold +6.3 ps); flat with the ECO PASS (setup +31.7 ps, hold +5.5 ps); targets PASS (top ring_clk port skew 9.5 ps); idle not finished when the run was stopped at landing",21.3,0.0,6.3,,,,,57-clean-signoff.rst
+58,walker,clean make signoff at fc8ab0c: SIGNOFF PASS (figures equal run 57's),21.4,0.0,0.5,0 gcells,0,3088.4,52.23,58-clean-signoff.rst
+58,dispatch,clean make signoff at fc8ab0c: eco stage repairs nets from 224 ps before its full route (worst slew 232.2 ps at SS); SIGNOFF FAIL only on the stale pending row; SIGNOFF PASS run again at 87283a4 with the row removed,6.0,0.0,5.7,0 gcells,0,4659.0,54.36,58-clean-signoff.rst
+58,gimli_lpm,clean make signoff at fc8ab0c: SIGNOFF FAIL on levels alone (dispatch's first report); SIGNOFF PASS run again at 87283a4,40.0,0.0,21.9,0 gcells,0,712.7,,58-clean-signoff.rst
+58,dispatch_eco,make signoff at fc8ab0c: timing round stopped with 66 router markers; run again by hand with 8c6db1a's fresh global route: 0 violations; SIGNOFF PASS (0.22% of instances changed; 72 hold buffers; 1 threshold swap),5.5,0.0,5.4,0 gcells,0,4664.3,54.40,58-clean-signoff.rst
+58,engine,"own checks: scan four-state gating idle (10.6%) PASS in make signoff; flat PASS (setup +42.4 ps, hold +6.3 ps); targets PASS after the top's second sign-off (top ring_clk port skew 22.4 ps); flat with the ECO PASS (setup +34.0 ps, hold +6.0 ps)",42.4,0.0,6.3,,,,,58-clean-signoff.rst
