@@ -216,7 +216,7 @@ Release runs
     SIGNOFF PASS walker: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dispatch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS gimli_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-    DISPATCH_ECO_RELEASE
+    SIGNOFF PASS dispatch_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The release runs also judge ``record``: each level's figures lie within the
 bounds of the rows that run 58's sign-off wrote to ``runs/signoff.csv``.

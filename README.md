@@ -128,7 +128,7 @@ run 58 is not tagged.
 | `walker` | PASS | none (27 checks pass; with `--release`, 28) | 58, in `make signoff` |
 | `dispatch` | PASS | none (27 checks pass; with `--release`, 28) | 58, run again at 87283a4 |
 | `gimli_lpm` | PASS | none (28 checks pass; with `--release`, 29) | 58, run again at 87283a4 |
-| `dispatch_eco` (owner override) | PASS | none (28 checks pass: outline, pins, pin order, ports, placement and clock tree as frozen, 0.22% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 58, timing round by hand at 8c6db1a |
+| `dispatch_eco` (owner override) | PASS | none (28 checks pass, 29 with `--release`: outline, pins, pin order, ports, placement and clock tree as frozen, 0.22% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 58, timing round by hand at 8c6db1a |
 
 What ran where, in run 58 (the record gives the lines):
 
