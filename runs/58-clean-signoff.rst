@@ -210,8 +210,9 @@ verdict into the hand-off folder.
 Release runs
 ------------
 
-``signoff run signoff/LEVEL.toml --release`` on run 58's databases at
-87283a4, each with its own output folder (``build/signoff-release/LEVEL``)::
+``signoff run signoff/LEVEL.toml --release`` on run 58's databases, each
+with its own output folder (``build/signoff-release/LEVEL``); the clone was
+at 87283a4 for the first three and at 8c6db1a for the ECO's::
 
     SIGNOFF PASS walker: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dispatch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
