@@ -21,7 +21,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 12,walker,global route at 0.25 adjustment (stopped in repair_design),6.7,0.0,-1.4,4 gcells,,,,12-walker-route.rst
 12,walker,route (0.2 adjustment; global-route parasitics),6.7,0.0,5.2,0 gcells,0,,,12-walker-route.rst
 13,walker,final (extracted; hold is the worse corner; 12 data slew misses),9.7,0.0,1.8,0 gcells,0,,,13-walker-final.rst
-14,walker,final; sign-off timing layout logic decks: 18 pass, clocks electrical structure fail,7.7,0.0,1.8,0,0,2976.5,51.6,14-walker-first-signoff.rst
+14,walker,"final; sign-off timing layout logic decks: 18 pass, clocks electrical structure fail",7.7,0.0,1.8,0,0,2976.5,51.6,14-walker-first-signoff.rst
 22,walker,global route (repair_design on global-route parasitics stopped after 8 min),-63.9,-63.9,-57.9,0 gcells,,,,22-partitions-to-routing.rst
 22,dispatch,cts (stopped for the reorder-buffer gate),-8.7,-396.1,-20.9,,,,,22-partitions-to-routing.rst
 24,walker,global route (chain 6 ends far from scan_out; stopped),-63.4,-63.4,-10.4,0 gcells,,,,22-partitions-to-routing.rst
@@ -36,12 +36,12 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 30,gimli_lpm,cts (stock tree; dispatch pin 120 ps early; scan_en bound),-341.1,-5891.4,9.9,,,,,30-top-clock-and-routing.rst
 31,gimli_lpm,cts with partition pins balanced (scan_en into ring_clk flops),-502.8,-42625.3,8.8,,,,,30-top-clock-and-routing.rst
 32,gimli_lpm,global route (scan_en into walker clk scan flops; stopped),-42.1,-78.4,7.9,0 gcells,,,,30-top-clock-and-routing.rst
-33,walker,final; full sign-off: FAIL (slack hold, ir, mutants; open clocks, electrical),10.9,0.0,-5.4,0,0,2943.5,51.4,33-partition-signoff.rst
-33,dispatch,final; full sign-off: FAIL (ir, mutants),1.1,0.0,2.3,0,0,4509.3,52.8,33-partition-signoff.rst
+33,walker,"final; full sign-off: FAIL (slack hold, ir, mutants; open clocks, electrical)",10.9,0.0,-5.4,0,0,2943.5,51.4,33-partition-signoff.rst
+33,dispatch,"final; full sign-off: FAIL (ir, mutants)",1.1,0.0,2.3,0,0,4509.3,52.8,33-partition-signoff.rst
 34,gimli_lpm,final (extracted; scan_in hold at FF),53.3,0.0,-6.4,0 gcells,0,,,30-top-clock-and-routing.rst
 35,gimli_lpm,final of run 34; sign-off stopped (equiv and rtl on dispatch scan_in pins; scan_out budget),,,-3.9,,,,,37-top-signoff-and-own-checks.rst
 36,gimli_lpm,final (top flops after the partitions in each chain),38.6,0.0,-8.3,0 gcells,0,,,37-top-signoff-and-own-checks.rst
-37,gimli_lpm,final of run 36; full sign-off FAIL (slack hold, clocks, crossings, ir, levels; DRC and LVS pass),41.6,0.0,-11.1,0,,428.6,80.3,37-top-signoff-and-own-checks.rst
+37,gimli_lpm,"final of run 36; full sign-off FAIL (slack hold, clocks, crossings, ir, levels; DRC and LVS pass)",41.6,0.0,-11.1,0,,428.6,80.3,37-top-signoff-and-own-checks.rst
 37,engine,own checks: flat timing (hold fails) scan flush (pass) idle 16.1% (fails) four-state (pass),39.9,0.0,-11.4,,,,,37-top-signoff-and-own-checks.rst
 38,walker,drop and power rerun on run 29's final (no SRAM macro figure): 31.9 mW; drop 1.00% unchanged,,,,,,,,38-drop-and-trial-grids.rst
 38,dispatch,drop and power rerun on run 29's final: 28.0 mW; drop 0.98% unchanged,,,,,,,,38-drop-and-trial-grids.rst
@@ -50,12 +50,12 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 39,dispatch,detailed route on the first freeze's RTL (stopped for the payload gates),,,,0 gcells,,4566.8,54.0,39-partitions-new-outlines.rst
 42,dispatch,final with the payload gates; full sign-off PASS (budgets of wlk_rsp moved),1.2,0.0,5.7,0 gcells,0,4705.4,55.8,42-dispatch-payload-gates.rst
 40,dispatch,owner override RTL patch: bench 11 of 11 on the patched RTL; design bench coverage mutants PASS (dispatch_eco); no layout yet,,,,,,,,40-owner-override-rtl.rst
-41,engine,RTL: payload gates of the lane queues, tags and request station; bench, coverage, mutants pass; synth dispatch 31818 cells and gimli_lpm 2084,,,,,,,,41-payload-gates-rtl.rst
+41,engine,"RTL: payload gates of the lane queues, tags and request station; bench, coverage, mutants pass; synth dispatch 31818 cells and gimli_lpm 2084",,,,,,,,41-payload-gates-rtl.rst
 44,walker,RTL; own mutant draw against all ten bench runs: 27 of 30 and 16 of 20 (pass),,,,,,,,44-partition-mutants.rst
 44,dispatch,RTL; own mutant draw against all ten bench runs: 30 of 30 and 20 of 20 (pass),,,,,,,,44-partition-mutants.rst
 46,walker,eco on run 29's database (23 nets rerouted) and final; sign-off slack electrical routing pass,11.6,0.0,4.2,,0,,,46-eco-stage.rst
 45,walker,eco and final; full sign-off PASS,15.4,0.0,6.5,0 gcells,0,3100.7,52.9,45-walker-rebuild-and-eco.rst
-48,gimli_lpm,final on runs 42 and 45; sign-off: 28 checks pass, DRC passes in a run of its own,13.0,0.0,7.6,0 gcells,,512.2,81.1,48-top-and-own-checks.rst
+48,gimli_lpm,"final on runs 42 and 45; sign-off: 28 checks pass, DRC passes in a run of its own",13.0,0.0,7.6,0 gcells,,512.2,81.1,48-top-and-own-checks.rst
 48,engine,own checks: flat setup -6.0 ps (fails) hold +6.5 ps; idle 10.7% (pass); scan flush (pass); targets utilization and port skew fail,-6.0,-11.6,6.5,,,,,48-top-and-own-checks.rst
 47,dispatch,owner-override ECO: spares rewired (0 cells added or moved; equiv rtl frozen goals pass on the edit); incremental route not clean,,,,,35,,,47-owner-override-eco.rst
 50,dispatch,owner-override ECO route: trunks in a second global-route round on M5 and M6; incremental route not clean,,,,,13,,,50-eco-route.rst
