@@ -103,3 +103,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 58,gimli_lpm,clean make signoff at fc8ab0c: SIGNOFF FAIL on levels alone (dispatch's first report); SIGNOFF PASS run again at 87283a4,40.0,0.0,21.9,0 gcells,0,712.7,,58-clean-signoff.rst
 58,dispatch_eco,make signoff at fc8ab0c: timing round stopped with 66 router markers; run again by hand with 8c6db1a's fresh global route: 0 violations; SIGNOFF PASS (0.22% of instances changed; 72 hold buffers; 1 threshold swap),5.5,0.0,5.4,0 gcells,0,4664.3,54.40,58-clean-signoff.rst
 58,engine,"own checks: scan four-state gating idle (10.6%) PASS in make signoff; flat PASS (setup +42.4 ps, hold +6.3 ps); targets PASS after the top's second sign-off (top ring_clk port skew 22.4 ps); flat with the ECO PASS (setup +34.0 ps, hold +6.0 ps)",42.4,0.0,6.3,,,,,58-clean-signoff.rst
+59,walker,unattended clean make signoff at b704642: SIGNOFF PASS (clock stage mirrored one instance fewer than run 58's),21.3,0.0,1.6,0 gcells,0,3088.4,52.23,59-clean-signoff.rst
+59,dispatch,unattended clean make signoff at b704642: SIGNOFF PASS (figures equal run 58's),6.0,0.0,5.7,0 gcells,0,4659.0,54.36,59-clean-signoff.rst
+59,gimli_lpm,unattended clean make signoff at b704642: SIGNOFF PASS,43.1,0.0,17.1,0 gcells,0,717.3,,59-clean-signoff.rst
+59,dispatch_eco,unattended clean make signoff at b704642: timing round's fresh global route after 66 markers routed clean; SIGNOFF PASS (0.22% of instances changed),5.5,0.0,5.4,0 gcells,0,4664.3,54.40,59-clean-signoff.rst
+59,engine,"own checks all PASS in make signoff: scan, four-state, gating, idle 10.5%, targets (top ring_clk port skew 23.9 ps); flat setup +5.8 ps, hold +2.9 ps; flat with the ECO setup +0.7 ps, hold +6.0 ps (dispatch lane head to walker3 wake)",5.8,0.0,2.9,,,,,59-clean-signoff.rst

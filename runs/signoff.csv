@@ -44,19 +44,19 @@ gimli_lpm,bench_peak_lookups_per_kcycle,4000
 gimli_lpm,bench_uniform3_backpressure_ppm,2000
 gimli_lpm,bench_workload_from_ns,11966
 gimli_lpm,bench_workload_to_ns,12909
-gimli_lpm,cell_area_um2,712.7
+gimli_lpm,cell_area_um2,717.278
 gimli_lpm,core_area_um2,88477.3
 gimli_lpm,die_area_um2,89160.2
 gimli_lpm,excepted_endpoints,56
 gimli_lpm,exceptions,4
-gimli_lpm,hold_slack_ns,0.021949
+gimli_lpm,hold_slack_ns,0.017101
 gimli_lpm,max_delays_ns,0.6
 gimli_lpm,period_ns,0.943
-gimli_lpm,power_mw,170.73
-gimli_lpm,setup_slack_ns,0.040005
+gimli_lpm,power_mw,170.782
+gimli_lpm,setup_slack_ns,0.043088
 gimli_lpm,synth_cells,2084
 gimli_lpm,timed_endpoints,4726
-gimli_lpm,wire_length_um,143755
+gimli_lpm,wire_length_um,143335
 walker,bench_idle_from_ns,13125
 walker,bench_idle_to_ns,15011
 walker,bench_peak_lookups_per_kcycle,4000
@@ -68,11 +68,11 @@ walker,core_area_um2,14835.4
 walker,die_area_um2,14946.5
 walker,excepted_endpoints,2076
 walker,exceptions,8
-walker,hold_slack_ns,0.000502
+walker,hold_slack_ns,0.00165
 walker,max_delays_ns,1.243
 walker,period_ns,0.943
 walker,power_mw,33.7357
-walker,setup_slack_ns,0.021357
+walker,setup_slack_ns,0.021344
 walker,synth_cells,19732
 walker,timed_endpoints,17496
-walker,wire_length_um,132960
+walker,wire_length_um,132959

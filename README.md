@@ -46,7 +46,10 @@ side, and the top 20 minutes more; a partition's full sign-off takes about
 half an hour, and the top's about 50 minutes at `-j 12`, nearly all of it
 the DRC (run 52; 64 minutes in run 54, beside other runs). The
 owner-override ECO routes the whole dispatch again and then repairs its
-timing, about 55 minutes on 8 threads (68 in run 54).
+timing, 94 minutes on 8 threads in run 59 (37 for its edit and route, 57
+for the timing round, whose incremental route left markers and whose fresh
+global and detailed route then took 50). The whole `make signoff`, own
+checks included, took 4 hours 8 minutes from a clean clone (run 59).
 
 The project's own checks, which `make signoff` runs after the sign-off
 command (`build/signoff/own/`):
@@ -68,14 +71,11 @@ standard library.
 
 ## Targets
 
-Figures come from run 58 (`runs/58-clean-signoff.rst`): one `make signoff`
-from a clean clone of commit fc8ab0c with an empty build folder, in which
-every level was built once and no stage was run again by hand. Its
-dispatch sign-off failed only because `signoff/pending` still held the row
-of run 57's slew miss, which sign-off asks to be removed once nothing fails
-under it; commit 87283a4 removed the row and changed nothing else, and the
-dispatch's and the top's sign-off were then run again on the same databases
-with the make rules' command lines (the record says what ran where).
+Figures come from run 59 (`runs/59-clean-signoff.rst`): one unattended
+`make signoff` from a clean clone of commit b704642 with an empty build
+folder, in which every level, its hand-off views, its sign-off, the
+owner-override ECO and the project's own checks ran once and every verdict
+is the run's own. Later commits change records and docs only.
 Timing is signed off with extracted parasitics and 5% OCV, setup at SS and
 hold at FF, in both modes. Paths that touch an SRAM rest on its
 typical-only view with a 10% derate, and power and drop figures that
@@ -84,27 +84,27 @@ contain SRAMs rest on their Liberty alone; both are estimates. Release 1.0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 58, bench `test=workload` |
-| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 58, bench `test=uniform3` |
+| Peak throughput | 4 lookups per cycle (4,000 per kcycle) | 4,000 per kcycle | 59, bench `test=workload` |
+| Backpressure, 3 per cycle uniform | under 1% (10,000 ppm) | 2,000 ppm, worst pipe | 59, bench `test=uniform3` |
 | Latency without contention | at most 34 cycles | 28 cycles | bench, every run |
-| Core clock, 943 ps: walker | setup at SS, hold at FF | +21.4 ps; hold +0.5 ps (at TT; +3.1 ps at FF) | 58 |
-| Core clock: dispatch | setup at SS, hold at FF | +6.0 ps; hold +5.7 ps | 58 |
-| Core clock: top | setup at SS, hold at FF | +40.0 ps; hold +21.9 ps | 58 |
-| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +5.5 ps; hold +5.4 ps | 58, timing round by hand |
-| Core clock: flat, the frozen engine | setup and hold, both modes | setup +42.4 ps at SS; hold +6.3 ps at FF (shift mode: +171.3 and +6.3 ps) | 58, own flat timing |
-| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +34.0 ps at SS; hold +6.0 ps at FF (shift mode: +171.3 and +6.0 ps) | 58, own flat timing |
-| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.36% | 58, own targets |
-| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 | 58 |
-| SLVT share | at most 28% | walker 0.66%, dispatch 2.47%, top 0.60%; engine 1.15% of 124,004 cells | 58, own targets |
-| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.4 and 22.6 ps, top 8.8 and 22.4 ps at SS | 58, own targets |
-| Clock-pin slew at TT | 60 ps | walker 38.9 ps, dispatch 20.9 ps, top 27.0 ps | 58 |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.17%; sum 1.55% | 58, own targets |
-| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.6% (walker 7.5%, dispatch 16.0%, top 21.5%) | 58, own idle power |
-| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW, top 170.7 mW | 58 |
-| Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 58 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 58 |
-| ECO: changed instances | under 3% of the partition's | 0.22% (sign-off's count), with 72 hold buffers from the port-hold round and 1 cell swapped to another threshold flavour in place | 58 |
-| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 124,004 at every level, routed | 58 |
+| Core clock, 943 ps: walker | setup at SS, hold at FF | +21.3 ps; hold +1.9 ps (+1.6 ps at SS) | 59 |
+| Core clock: dispatch | setup at SS, hold at FF | +6.0 ps; hold +5.7 ps | 59 |
+| Core clock: top | setup at SS, hold at FF | +43.1 ps; hold +17.1 ps | 59 |
+| Core clock: dispatch with the owner override (ECO) | setup at SS, hold at FF | +5.5 ps; hold +5.4 ps | 59 |
+| Core clock: flat, the frozen engine | setup and hold, both modes | setup +5.8 ps at SS; hold +2.9 ps at FF (shift mode: +146.3 and +2.9 ps) | 59, own flat timing |
+| Core clock: flat, the engine with the ECO'd dispatch | setup and hold, both modes | setup +0.7 ps at SS; hold +6.0 ps at FF (shift mode: +146.3 and +6.0 ps) | 59, own flat timing |
+| Utilization (routed, sign-off's count) | walker 52%, dispatch 54% (+-0.5) | 52.23%, 54.36% | 59, own targets |
+| Die area at RTL freeze | walker at most 14,950 um2, dispatch 11,380 um2 | 14,946 um2, 11,337 um2 | 59 |
+| SLVT share | at most 28% | walker 0.66%, dispatch 2.47%, top 0.46%; engine 1.14% of 124,032 cells | 59, own targets |
+| Port skew (the project's figure) | 30 ps at port registers | walker 8.5 ps (clk) and 16.2 ps (`ring_clk`), dispatch 19.4 and 22.6 ps, top 9.6 and 23.9 ps at SS | 59, own targets |
+| Clock-pin slew at TT | 60 ps | walker 38.9 ps, dispatch 20.9 ps, top 24.1 ps | 59 |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | top 1.23%, walker 0.32%, dispatch 0.17%; sum 1.55% | 59, own targets |
+| Idle power | at most 15% of the workload's (standard cells, TT) | engine 10.5% (walker 7.5%, dispatch 16.0%, top 21.3%) | 59, own idle power |
+| Power over the workload (TT) | no limit; estimate | walker 33.7 mW, dispatch 30.6 mW, top 170.8 mW | 59 |
+| Coverage | 90% of lines and branches | top's draw 100% and 98.7%; walker 100% and 99.2%; dispatch 100% and 98.4% | 59 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top's draw 29 of 30 and 18 of 20; walker's 27 of 30 and 16 of 20; dispatch's 30 of 30 and 20 of 20 | 59 |
+| ECO: changed instances | under 3% of the partition's | 0.22% (sign-off's count), with 72 hold buffers from the port-hold round and 1 cell swapped to another threshold flavour in place | 59 |
+| Cells (planned) | walker 20,000, dispatch 19,000, top 9,000 | 19,732, 31,818, 2,084 (synthesized); 124,032 at every level, routed | 59 |
 
 No measured figure of the frozen engine misses its target.
 `dispatch` is larger than planned because its four reorder buffers (32 slots,
@@ -114,72 +114,58 @@ choice of `QUEUE_DEPTH` (12).
 
 ## Status
 
-**Run 58 signs off the frozen engine.** On the databases of one `make
-signoff` from a clean clone of commit fc8ab0c, sign-off gives SIGNOFF PASS
-for `walker`, `dispatch` and `gimli_lpm`, with the pending list empty
-(commit 87283a4), and the project's own checks of the frozen engine all
-pass. The owner-override ECO on that dispatch passes its sign-off and flat
-timing too, but its timing round was run again by hand with a fix made
-during the run (below). Release 1.0 (tag `v1.0`, run 52) is the released engine;
-run 58 is not tagged.
+**Run 59 signs off the frozen engine and its ECO from one unattended clean
+build.** One `make signoff` from a clean clone of commit b704642 with an
+empty build folder gives SIGNOFF PASS for `walker`, `dispatch`,
+`gimli_lpm` and the owner-override ECO (`dispatch_eco`), and every one of
+the project's own checks passes, with nothing run again by hand and
+`signoff/pending` empty. Release 1.0 (tag `v1.0`, run 52) is the released
+engine; run 59 is not tagged.
 
 | Level | Verdict | Failing or open checks | Run |
 |---|---|---|---|
-| `walker` | PASS | none (27 checks pass; with `--release`, 28) | 58, in `make signoff` |
-| `dispatch` | PASS | none (27 checks pass; with `--release`, 28) | 58, run again at 87283a4 |
-| `gimli_lpm` | PASS | none (28 checks pass; with `--release`, 29) | 58, run again at 87283a4 |
-| `dispatch_eco` (owner override) | PASS | none (28 checks pass, 29 with `--release`: outline, pins, pin order, ports, placement and clock tree as frozen, 0.22% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 58, timing round by hand at 8c6db1a |
+| `walker` | PASS | none (27 checks pass; with `--release`, 28) | 59 |
+| `dispatch` | PASS | none (27 checks pass; with `--release`, 28) | 59 |
+| `gimli_lpm` | PASS | none (28 checks pass; with `--release`, 29) | 59 |
+| `dispatch_eco` (owner override) | PASS | none (28 checks pass, 29 with `--release`: outline, pins, pin order, ports, placement and clock tree as frozen, 0.22% of instances changed, equivalence with the patched RTL, gate simulation with the hot-subtree run, DRC) | 59 |
 
-What ran where, in run 58 (the record gives the lines):
-
-- `make signoff` at fc8ab0c built every level once from its RTL and ran
-  sign-off at each. The walker passed. The dispatch failed only on the
-  stale pending row (`nothing fails under the pending row
-  dispatch:electrical:slew/*: remove the row`), and the top only on its
-  levels check, which read the dispatch's report.
-- Commit 87283a4 emptied `signoff/pending`. The dispatch's and then the
-  top's sign-off ran again in the clone at that commit, on the same
-  databases, with the command lines of the make rules; both passed.
-- The owner-override ECO's timing round left 66 router markers at
-  fc8ab0c. Commit 8c6db1a gives that round a fresh global route when its
-  incremental route leaves markers (its full route within the incremental
-  guides had kept the same 66). That round was run again by hand on the
-  run's `eco_route.odb` with the fix; the ECO's final stage, hand-off
-  views, sign-off and flat timing then followed with make, and passed.
-- Of the own checks, `make signoff` ran scan shift at every level, the
-  four-state reset, clock gating, flat timing of the frozen engine and idle
-  power, all passing. Its targets check failed only because the top's
-  sign-off folder was being written again at that moment (`report ...
-  can't be read`); `make own-targets` then passed on the three reports.
-
-| Own check | Result (run 58) |
+| Own check | Result (run 59) |
 |---|---|
-| flat timing, the frozen engine | PASS: setup +42.4 ps at SS, hold +6.3 ps at FF (both modes) |
-| flat timing with the ECO'd dispatch | PASS: setup +34.0 ps at SS, hold +6.0 ps at FF (both modes) |
-| targets | PASS: utilization, SLVT, every port skew and the sums of drops |
+| flat timing, the frozen engine | PASS: setup +5.8 ps at SS, hold +2.9 ps at FF (both modes) |
+| flat timing with the ECO'd dispatch | PASS: setup +0.7 ps at SS, hold +6.0 ps at FF (both modes) |
+| targets | PASS: utilization, SLVT, every port skew and the sums of drops (46 items) |
 | scan shift (every level), four-state reset, clock gating | PASS |
-| idle power | PASS: engine 10.6% of the workload's standard-cell power |
+| idle power | PASS: engine 10.5% of the workload's standard-cell power |
 
-Closed in run 58:
+The release runs (`signoff run --release`) on run 59's databases had not
+finished when this was written; the counts with `--release` in the table
+above are run 58's.
 
-- The dispatch's slew (run 57: 325.9 ps against 320 ps at SS on
-  `u_reorder3/net4911`): the dispatch's eco stage routes the whole level
-  again, and that route had raised the net's far-load slew by 43% with its
-  wire's R and C unchanged; the stage now repairs every net from 224 ps
-  before that route (320 ps divided by 1.43). The worst slew at SS is now
-  232.2 ps.
+Open: nothing stands in `signoff/pending`, and no target is missed.
+Weaknesses seen and left as they are:
 
-Open: nothing stands in `signoff/pending`. Not yet done is one unattended
-`make signoff` from a clean checkout at commit 8c6db1a or later, in which
-every verdict comes from the run itself; run 58's came partly from runs
-made again by hand, as above. Seen and left as they are: the top's
-`ring_clk` port skew is 22.4 ps at SS (run 57: 9.5 ps; target 30 ps), and
-why it rose was not traced; the walker's hold margin is +0.5 ps, at TT;
-after the ECO's fresh route, 23 of its data ports read 0.8 to 3.1 ps less
-hold than the frozen dispatch (the worst, `pipe2_req_dest[17]`, 9.6 ps),
-which flat timing with the ECO'd dispatch passes at +6.0 ps.
+- Flat setup at SS is thin: +5.8 ps, and +0.7 ps with the ECO'd dispatch
+  (run 58: +42.4 and +34.0 ps), on the path from a dispatch lane's head
+  register through `lane_req_valid[0]` and the request station into
+  `u_walker3`'s wake register. The top's sign-off, which reads the
+  partitions' views, has no path under +43.1 ps: the views carry no
+  on-chip variation (about 41 ps on this path, dispatch launch and walker
+  capture), and the view's driver at `lane_req_valid[0]` gives the top's
+  57-load net half the far-end slew that flat timing finds (about 18 ps).
+  The top's flow covers the first with 34 ps of extra setup uncertainty
+  into the walkers, not the second. A margin for both has not been made
+  or tried (the record gives the comparison).
+- The walker's clock stage mirrored one instance fewer than run 58's from
+  the same placement database at the same thread count, which moved its
+  figures by up to 1.1 ps and changed the top built on it; not traced.
+- After the ECO's fresh route, 23 of its data ports read 0.8 to 3.1 ps less
+  hold than the frozen dispatch (the worst, `pipe2_req_dest[17]`, 9.6 ps);
+  flat timing with the ECO'd dispatch passes hold at +6.0 ps.
+- The top's `ring_clk` port skew is 23.9 ps at SS (target 30 ps): its 18
+  port registers sit in two groups 180 um apart, each on its own far
+  buffers (traced in the record).
 
-The hand-off views of run 58, all three frozen levels and the ECO'd
+The hand-off views of run 59, all three frozen levels and the ECO'd
 dispatch, were built by the targets that `make handoff` and `make signoff`
 run (`build/handoff/`), with each level's sign-off report and verdict
 copied there by `make handoff-reports`.
