@@ -412,6 +412,21 @@ uncertainty at every level, and flat timing checks the result. In run 53
 no path into a walker was among the ten worst of flat timing at SS (all
 +28.9 ps or better).
 
+Run 59 shows that the 34 ps do not always cover the gap. Flat setup at SS
+read +5.8 ps from a dispatch lane's head register through
+``lane_req_valid[0]`` and the request station to ``u_walker3``'s wake
+register, where the top, through the views, read the same path about 60 ps
+better. About 41 ps of that is the derates that the views leave out (the
+dispatch's launch path of about 590 ps, and the walker's 243 ps of clock
+to the wake register). The rest is the view's driver: inside the dispatch
+a BUFx24 drives the pin through the partition's own wire, and the top's
+net behind it has 57 loads (46.7 fF). Through the view, the top's wire is
+driven from the model's output slew at the pin (29.3 ps) and the far load
+sees 114.8 ps of slew; flat, it sees 226.8 ps, which costs the next gate
+about 18 ps. The budgets are unchanged and flat timing passes; a setup
+margin at the top's flow for paths from one partition's outputs into
+another, sized for both parts, has not been made or tried (run 59).
+
 Run 53 also gave the paths into dispatch 6 ps more hold uncertainty, for
 the pipe input that missed hold flat by under 0.05 ps in run 52 where the
 top read +10.3 ps. Flat hold then passed (+5.2 ps at FF), but the top's
