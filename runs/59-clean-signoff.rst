@@ -158,6 +158,20 @@ about 60 ps. Flat timing, which sees both sources, passes; nothing was
 changed. A top built on run 58's walker had that path above +42 ps: the
 margin left depends on the top's placement of the request station.
 
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` on run 59's databases, each
+with its own output folder (``build/signoff-release/LEVEL``), in the clone
+at b704642 after ``make signoff`` had ended::
+
+    SIGNOFF PASS walker: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dispatch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gimli_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dispatch_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+No tag was made: release 1.0 stays at run 52.
+
 What is not done
 ----------------
 

@@ -137,9 +137,9 @@ engine; run 59 is not tagged.
 | scan shift (every level), four-state reset, clock gating | PASS |
 | idle power | PASS: engine 10.5% of the workload's standard-cell power |
 
-The release runs (`signoff run --release`) on run 59's databases had not
-finished when this was written; the counts with `--release` in the table
-above are run 58's.
+The release runs (`signoff run LEVEL --release`, each with its own output
+folder) on run 59's databases, in the clone at b704642: walker PASS (28
+passed), dispatch PASS (28), gimli_lpm PASS (29), dispatch_eco PASS (29).
 
 Open: nothing stands in `signoff/pending`, and no target is missed.
 Weaknesses seen and left as they are:
