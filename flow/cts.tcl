@@ -266,8 +266,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_wire_
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# No optimize_mirroring here. It visits its candidates in the order of a
+# hash table keyed by net addresses, so two runs from one database mirror
+# different cells: the walker's stage mirrored 9,154, 9,155 and 9,156
+# instances in three runs on byte-identical inputs (runs 58 and 59, and a
+# trial), and everything after it differed. Without it two runs give
+# byte-identical databases, for about 2.6% more wire length.
 detailed_placement
-optimize_mirroring
 global_connect
 estimate_parasitics -placement
 
