@@ -56,8 +56,11 @@ set_input_delay {*}$core_clock -max 465 [get_ports lane_credit*]
 set_input_delay {*}$core_clock -min 20 [get_ports lane_credit*]
 
 # answers: top response station (edge 26) to the reorder buffers (edge 27),
-# whose slot decode and bypass make valid, source and slot the later ones
-set_input_delay {*}$core_clock -max 390 [get_ports {wlk_rsp_valid* wlk_rsp_source* wlk_rsp_slot*}]
+# whose slot decode and bypass make valid, source and slot the later ones.
+# The top's side of slot reached the pin 357 ps after the mean arrival in
+# run 59's flat timing, so 370 ps leaves it 13 ps and gives the slot decode
+# 20 ps more than the 390 ps of runs 42 to 59.
+set_input_delay {*}$core_clock -max 370 [get_ports {wlk_rsp_valid* wlk_rsp_source* wlk_rsp_slot*}]
 set_input_delay {*}$core_clock -max 460 [get_ports wlk_rsp_nexthop*]
 set_input_delay {*}$core_clock -min 20 [get_ports wlk_rsp_*]
 

@@ -196,7 +196,7 @@ Dispatch
      - top response station (edge 26) to the reorder buffers (edge 27), through slot decode and bypass
      - outside 323, dispatch 400 (332+68)
      - 192
-     - in 390, min 20 (routed budgets)
+     - in 370, min 20 (routed budgets)
    * - ``wlk_rsp_nexthop``
      - top response station to the reorder buffer slots
      - outside 323, dispatch 280 (212+68)

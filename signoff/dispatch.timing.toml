@@ -54,7 +54,7 @@ input_ns = [0.02, 0.46]
 
 [[timing.port]]
 name = "wlk_rsp_*"
-input_ns = [0.02, 0.39]
+input_ns = [0.02, 0.37]
 
 [[timing.port]]
 name = "ring_in_*"
