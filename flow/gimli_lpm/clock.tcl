@@ -281,9 +281,71 @@ proc buffer_slow_partition_inputs { } {
   puts "$index partition inputs over $partition_input_slew ps given a buffer beside their pin"
 }
 
+# Heavy loads on the partitions' outputs. A partition signs off each output
+# driving the budget's 10 fF, and its timing view models its driver only
+# near that load. In run 59 u_dispatch/lane_req_valid[0] drove 57 loads
+# (48 fF) across the top: the view gave the far loads 114.8 ps of slew and
+# flat timing 226.8 ps, and flat setup into u_walker3's wake register was
+# 18 ps worse than the top's own figure. Each partition output whose net
+# at the top carries more than the budget's load gets a buffer beside its
+# pin, which then drives the whole net, so that the partition sees one
+# buffer input and the top times the net with a cell it can repair.
+set partition_output_buffer BUFx4_ASAP7_75t_R
+set partition_output_load 10.0
+proc net_load_ff { net } {
+  sta::redirect_string_begin
+  report_net -digits 2 [get_full_name $net]
+  set report [sta::redirect_string_end]
+  if { ![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high] } {
+    error "no capacitance for net [get_full_name $net] in report_net"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+proc buffer_loaded_partition_outputs { } {
+  global partition_output_buffer partition_output_load
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $partition_output_buffer]
+  estimate_parasitics -placement
+  set loaded {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set load [net_load_ff [get_nets [[$iterm getNet] getName]]]
+      if { $load > $partition_output_load } {
+        lappend loaded [list $iterm $load]
+      }
+    }
+  }
+  set index 0
+  foreach entry $loaded {
+    lassign $entry iterm load
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master partition_output_buffer_$index]
+    set stub [odb::dbNet_create $block partition_output_$index]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s: %.1f fF on its net, now behind %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $load [$buffer getName]]
+    incr index
+  }
+  puts "$index partition outputs over $partition_output_load fF given a buffer beside their pin"
+}
+
 proc balance_clock_pins { } {
   global partition_delay_buffer partition_delay_step
   buffer_slow_partition_inputs
+  buffer_loaded_partition_outputs
   split_far_sinks_behind_repair
   estimate_parasitics -placement
   raise_far_chains
