@@ -1,7 +1,8 @@
 # Ports of the walker partition. Each port delay is the share of a flat path
 # that lies outside the walker, counted from the mean clock arrival at the
 # registers, as derived in the port budget document (estimates until the
-# top is placed). Hold budgets meet at 20 ps after that arrival.
+# top is placed). Hold budgets meet at 20 ps after that arrival, but for
+# the wake's 100 ps.
 
 # drivers and loads: the top's repeaters and stations
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,11 +25,16 @@ set_input_delay {*}$core_clock -min 20 $requests
 
 # wake: dispatch lane output register (edge 2) through the top's owner decode
 # to the walker's wake register (edge 3). The wake register is clocked
-# ahead of the walker's mean, and its setup and hold at SS share about
-# 18 ps: +12.5 and +5.3 ps in run 52, -0.3 and +18.2 ps in run 53. The top
-# had 29 ps to spare on its share, so 10 ps of it went to the walker.
+# ahead of the walker's mean, and with the spine's 20 ps hold budget its
+# setup and hold at SS shared about 20 ps: +12.5 and +5.3 ps in run 52,
+# -0.3 and +18.2 ps in run 53, +6.6 and +13.4 ps in a trial without the
+# tree stage's mirroring, whose hold repair put 30 ps in front of the
+# register. The top had 29 ps to spare on its setup share, so 10 ps of it
+# went to the walker. Its shortest wake path crosses the spine through the
+# owner decode and reached the walker pin 150.8 ps after the mean arrival
+# at FF in run 59's flat timing, so the hold budget here is 100 ps.
 set_input_delay {*}$core_clock -max 790 [get_ports req_wake]
-set_input_delay {*}$core_clock -min 20 [get_ports req_wake]
+set_input_delay {*}$core_clock -min 100 [get_ports req_wake]
 
 # credits: walker credit register to the top credit station
 set_output_delay {*}$core_clock -max 550 [get_ports req_credit*]

@@ -107,7 +107,7 @@ Edges count from the edge that accepts a lookup, as in the specification.
      - dispatch lane output register (edge 2), top owner decode, walker wake register (edge 3)
      - dispatch 356 (288+68), top 373 (105+238+30), walker 80 (46+34)
      - 106
-     - in 790, min 20
+     - in 790, min 100 (routed budgets)
    * - ``req_credit``
      - walker credit register to top credit station
      - walker 123 (89+34), outside 308 (238+40+30)
@@ -474,6 +474,16 @@ now arrives by 790 ps where it arrived by 800, and the top's flow repairs
 that path with the margin of the section above. Flat timing checks the
 whole path.
 
+The window itself was the spine's hold budget of 20 ps, which the wake path
+never comes near. Its shortest path runs from a lane's head register through
+the top's owner decode across the spine, and in run 59's flat timing it
+reached the walker pin 150.8 ps after the mean arrival at FF (and had
+123.3 ps of hold to spare at the wake register). A trial walker built
+without the tree stage's mirroring read +6.6 ps of setup and +13.4 ps of
+hold at SS on the wake register, after its eco stage had put a 30 ps hold
+buffer at the pin. The hold budget of ``req_wake`` is therefore 100 ps,
+which leaves the top 50 ps at FF and gives the register's window 80 ps more.
+
 The 15 ps by which the flow's mean came out early had a plain cause. The
 SDC picks the register nearest the mean clock arrival when it is read, and
 the route, eco and final stages read it before any parasitics were in place,
@@ -488,3 +498,20 @@ that trunk, and in run 48 the pipe valid ports read 7.2 ps less flat than in
 the dispatch's own sign-off. The dispatch's route stage therefore repairs
 setup to 15 ps rather than the flow's 5 ps, which keeps that share inside
 the partition without moving the budget itself.
+
+The response slot class stayed the dispatch's thinnest from run 42 on: the
+slot bits pass three buffers, the slot decode and two buffers that fan out
+to 25 and 66 loads before an AO32 into ``nexthops``, whose gated clock
+arrives about 25 ps ahead of the mean. The dispatch's sign-off read +6.0 ps
+on it in run 59, and a rebuild of the same commit read -4.2 ps after its
+eco stage had moved setup by 12 ps. Flat timing of run 59 read +67.4 ps on
+the same class. The top's side was the short one to change: the response
+station's register launches 72 ps after the mean arrival (its leaf is far
+down the top's tree), and its ``QN`` reaches the dispatch pin through an
+inverter and the pin's BUFx4 by 357 ps after the mean. The budget of
+``wlk_rsp_valid``, ``_source`` and ``_slot`` is therefore 370 ps where it was
+390, which still leaves the top 13 ps over what it used, and the slot decode
+gets 20 ps more. The decode itself is unchanged. A register on the
+response path inside the dispatch would add a cycle of latency (28 of 34
+cycles are used) and an RTL change through review, for a class that flat
+timing already passes with 67 ps.

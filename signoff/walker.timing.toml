@@ -17,7 +17,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "req_wake"
-input_ns = [0.02, 0.79]
+input_ns = [0.1, 0.79]
 
 [[timing.port]]
 name = "req_credit*"
