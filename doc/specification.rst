@@ -725,6 +725,14 @@ Signals use M1 to M5 in ``walker``, M1 to M6 in ``dispatch`` and M1 to M7 in
 the top. M8 and M9 carry the top's power mesh, which is fed from points along
 the M9 straps under each bump pad.
 
+Every partition pin is signed off against the budget's driver and load: a
+BUFx4 drives each input and each output drives 10 fF. The top keeps to both,
+because a partition's timing view models its pins only near those values.
+An input whose edge at SS is slower than 50 ps with placement estimates gets
+a BUFx4 beside its pin, and an output whose net at the top carries more than
+10 fF gets a BUFx4 beside its pin that drives the whole net. Both are placed
+in the top's clock tree stage, ahead of its repair, which sizes them.
+
 Sizes
 -----
 
