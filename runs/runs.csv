@@ -108,3 +108,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 59,gimli_lpm,unattended clean make signoff at b704642: SIGNOFF PASS,43.1,0.0,17.1,0 gcells,0,717.3,,59-clean-signoff.rst
 59,dispatch_eco,unattended clean make signoff at b704642: timing round's fresh global route after 66 markers routed clean; SIGNOFF PASS (0.22% of instances changed),5.5,0.0,5.4,0 gcells,0,4664.3,54.40,59-clean-signoff.rst
 59,engine,"own checks all PASS in make signoff: scan, four-state, gating, idle 10.5%, targets (top ring_clk port skew 23.9 ps); flat setup +5.8 ps, hold +2.9 ps; flat with the ECO setup +0.7 ps, hold +6.0 ps (dispatch lane head to walker3 wake)",5.8,0.0,2.9,,,,,59-clean-signoff.rst
+52,release,release 1.0 marked at commit c07056c: the frozen engine and the owner-override ECO (flat timing and the targets check failing),,,,,,,,52-release.rst
+60,walker,make signoff at 89e1864 stopped once the partitions were built: every stage equal to trial a's (eco setup +6.6 ps behind a 30 ps hold buffer at req_wake),6.6,0.0,13.4,0 gcells,0,,,60-repeatable-build.rst
+60,dispatch,make signoff at 89e1864 stopped once the partitions were built: sign-off's slack check run by hand fails setup,-2.0,-3.5,3.5,0 gcells,0,4634.2,,60-repeatable-build.rst
+61,walker,unattended clean make signoff at ec612bf: SIGNOFF PASS,27.7,0.0,6.6,0 gcells,0,3089.0,,60-repeatable-build.rst
+61,dispatch,unattended clean make signoff at ec612bf: SIGNOFF FAIL on slack (wlk_rsp_slot[2] to u_reorder0/result_nexthop[11]); every stage equal to run 60's,-2.0,-3.5,3.5,0 gcells,0,4634.2,,60-repeatable-build.rst
+61,gimli_lpm,unattended clean make signoff at ec612bf: SIGNOFF FAIL on levels only (the dispatch),50.9,0.0,9.3,0 gcells,0,732.9,,60-repeatable-build.rst
+61,dispatch_eco,unattended clean make signoff at ec612bf: SIGNOFF PASS (0.59% of instances changed; threshold round from -10.4 to +5.2 ps),6.7,0.0,3.7,0 gcells,0,4646.9,,60-repeatable-build.rst
