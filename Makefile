@@ -118,7 +118,8 @@ $(1)-route: $(1)-cts
 $(1)-eco: $(1)-route
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) eco eco.odb -- \
 	  build/$(1)/route.key flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
-	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(wildcard flow/$(1)/eco_settings.tcl)
+	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(wildcard flow/$(1)/eco_settings.tcl) \
+	  $(wildcard flow/$(1)/eco_override_vt.tcl)
 
 $(1)-final: $(1)-$(call final_from,$(1))
 	@FLOW_SDC=$(call flow_sdc,$(1)) FINAL_FROM=$(call final_from,$(1)) NUM_CORES=$(cores_$(1)) \

@@ -200,18 +200,38 @@ read_extracted $build_dir/eco_after.spef
 set after "[slack_figures]; [electrical_figures]"
 puts "eco: after (extracted): $after"
 step_time "extraction after" $start
-file delete $build_dir/eco_before.spef $build_dir/eco_after.spef
-
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -digits 1 > $reports/eco_hold_fast.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup_slow.txt
 
+# Threshold round, for a level whose eco settings set eco_vt_setup_margin:
+# setup still short of it is taken by moving cells to a faster threshold
+# flavour in place, in sessions of their own, which keeps every wire and so
+# this extraction (as in the owner-override ECO, eco_override_vt.tcl). The
+# reports above are from before the round.
+set threshold_lines {}
+if { [info exists eco_vt_setup_margin] && $violations == 0 &&
+     [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < $eco_vt_setup_margin } {
+  set env(ECO_VT_SPEF) $build_dir/eco_after.spef
+  set env(ECO_VT_SETUP_MARGIN) $eco_vt_setup_margin
+  foreach step {choose apply} {
+    set env(ECO_VT_STEP) $step
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $flow_dir/dispatch/eco_override_vt.tcl \
+      >@ stdout 2>@ stderr
+  }
+  set channel [open $reports/eco_threshold_summary.txt]
+  set threshold_lines [lmap line [lrange [split [string trim [read $channel]] \n] 0 2] {string cat "threshold round, $line"}]
+  close $channel
+}
+file delete $build_dir/eco_before.spef $build_dir/eco_after.spef
+
 set minutes [format %.1f [expr {([clock seconds] - $stage_start) / 60.0}]]
 write_summary eco [list \
   "before: $before (extracted)" \
   "after: $after (extracted)" \
+  {*}$threshold_lines \
   "$changes, $hold_buffers of the added on hold endpoints by hand" \
   "$rerouted nets routed again, $violations router violations" \
   "repair [format %.1f [expr {$repair_seconds / 60.0}]] min, route\

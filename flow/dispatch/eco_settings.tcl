@@ -14,3 +14,10 @@ set eco_reroute_all 1
 # moved by 7% at most. The repair therefore takes every net from 224 ps,
 # the 320 ps divided by that rise of 1.43 (11 nets on run 57's route).
 set eco_slew_pick 224
+
+# Threshold round after the route, up to 15 ps of setup at SS. On run 61's
+# eco database and extraction it moved 27 cells of the response slot paths
+# to SLVT in place, and setup went from -2.7 to +15.4 ps on the same wires
+# (a trial); the owner-override ECO's threshold round had taken its own
+# dispatch from -10.4 to +5.2 ps in the same run.
+set eco_vt_setup_margin 15
