@@ -427,6 +427,16 @@ about 18 ps. The budgets are unchanged and flat timing passes; a setup
 margin at the top's flow for paths from one partition's outputs into
 another, sized for both parts, has not been made or tried (run 59).
 
+The second part is now taken at its cause: every partition output whose
+net at the top carries more than the budget's 10 fF gets a buffer beside
+its pin in the top's tree stage (239 outputs in run 61), so that the
+partition drives the load its view was made for. In run 61's flat timing
+the wake path from ``lane_req_valid[0]`` has +60.7 ps, and among the 20
+worst flat setup paths between levels the views read at most 35.0 ps
+better than flat timing (59.4 ps in run 59). The first part, the views'
+missing derates, is still covered by one setup uncertainty per partition
+in the top's flow, not by a figure per pin group.
+
 Run 53 also gave the paths into dispatch 6 ps more hold uncertainty, for
 the pipe input that missed hold flat by under 0.05 ps in run 52 where the
 top read +10.3 ps. Flat hold then passed (+5.2 ps at FF), but the top's
@@ -515,3 +525,15 @@ gets 20 ps more. The decode itself is unchanged. A register on the
 response path inside the dispatch would add a cycle of latency (28 of 34
 cycles are used) and an RTL change through review, for a class that flat
 timing already passes with 67 ps.
+
+Run 61 showed that the budget split does not hold the class by itself. Its
+top, with a buffer beside each heavily loaded partition output, launched
+the response station's ``slot[15]`` 52 ps after the mean arrival and
+reached the dispatch pin 378 ps after it, 8 ps over the new budget, while
+the dispatch's own sign-off still missed by 2.0 ps on the bypass into
+``u_reorder0/result_nexthop[11]``. Once routed, that register's ungated
+branch arrives 53 ps ahead of the register that the budget counts from.
+Both ends lose to their own trees, and flat timing reads the class at
++36.3 ps. The dispatch's eco stage therefore ends with a threshold round
+on its routed database, which took the class to +15.4 ps on run 61's
+wires in a trial.

@@ -115,3 +115,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 61,dispatch,unattended clean make signoff at ec612bf: SIGNOFF FAIL on slack (wlk_rsp_slot[2] to u_reorder0/result_nexthop[11]); every stage equal to run 60's,-2.0,-3.5,3.5,0 gcells,0,4634.2,,60-repeatable-build.rst
 61,gimli_lpm,unattended clean make signoff at ec612bf: SIGNOFF FAIL on levels only (the dispatch),50.9,0.0,9.3,0 gcells,0,732.9,,60-repeatable-build.rst
 61,dispatch_eco,unattended clean make signoff at ec612bf: SIGNOFF PASS (0.59% of instances changed; threshold round from -10.4 to +5.2 ps),6.7,0.0,3.7,0 gcells,0,4646.9,,60-repeatable-build.rst
+61,engine,"own checks in make signoff: scan, four-state, gating, flat timing and idle (10.4%) PASS; targets FAIL on port skew (dispatch clk 40.0 ps at SS, top ring_clk 31.6 and 32.1 ps at TT and FF); flat setup +30.4 ps, hold +4.4 ps; with the ECO setup +7.1 ps, hold +4.0 ps",30.4,0.0,4.4,,,,,60-repeatable-build.rst
