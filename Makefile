@@ -106,25 +106,25 @@ define closing_rules
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(1)-place
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) cts cts.odb -- \
-	  build/$(1)/place.key flow/cts.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  build/$(1)/place.key flow/cts.tcl flow/repair.tcl flow/$(1)/clock.tcl flow/port_skew.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
 $(1)-route: $(1)-cts
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) route route.odb -- \
-	  build/$(1)/cts.key flow/route.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  build/$(1)/cts.key flow/route.tcl flow/repair.tcl flow/$(1)/clock.tcl flow/port_skew.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 
 # ECO on the routed database: slew and hold on extracted parasitics
 $(1)-eco: $(1)-route
 	@FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(cores_$(1)) $(STAGE) $(1) eco eco.odb -- \
-	  build/$(1)/route.key flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/repair.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  build/$(1)/route.key flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/repair.tcl flow/$(1)/clock.tcl flow/port_skew.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1)) $(wildcard flow/$(1)/eco_settings.tcl) \
 	  $(wildcard flow/$(1)/eco_override_vt.tcl)
 
 $(1)-final: $(1)-$(call final_from,$(1))
 	@FLOW_SDC=$(call flow_sdc,$(1)) FINAL_FROM=$(call final_from,$(1)) NUM_CORES=$(cores_$(1)) \
 	  $(STAGE) $(1) final "final.odb final.gds" -- \
-	  build/$(1)/$(call final_from,$(1)).key flow/final.tcl flow/$(1)/clock.tcl $(flow_common) \
+	  build/$(1)/$(call final_from,$(1)).key flow/final.tcl flow/$(1)/clock.tcl flow/port_skew.tcl $(flow_common) \
 	  $(call level_setup,$(1)) $(call sdc_files,$(1))
 endef
 
@@ -363,7 +363,7 @@ dispatch_eco-handoff: dispatch_eco-build
 
 build/dispatch_eco/eco.odb: build/dispatch/final.odb flow/dispatch/eco_override.tcl $(flow_common) \
     flow/dispatch/eco_override_timing.tcl flow/dispatch/eco_override_vt.tcl flow/dispatch/port_hold.tcl \
-    flow/eco_route.tcl flow/extract.tcl flow/dispatch/setup.tcl flow/dispatch/clock.tcl $(call sdc_files,dispatch)
+    flow/eco_route.tcl flow/extract.tcl flow/dispatch/setup.tcl flow/dispatch/clock.tcl flow/port_skew.tcl $(call sdc_files,dispatch)
 	@mkdir -p build/dispatch_eco/logs build/dispatch_eco/reports
 	@echo "dispatch_eco route: running, log in build/dispatch_eco/logs/eco.log"
 	@$(eco_flow) $(eco_openroad) flow/dispatch/eco_override.tcl > build/dispatch_eco/logs/eco.log 2>&1 \

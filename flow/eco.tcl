@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/eco_route.tcl
 source $flow_dir/$level/clock.tcl
+source $flow_dir/port_skew.tcl
 if { [file exists $flow_dir/$level/eco_settings.tcl] } {
   source $flow_dir/$level/eco_settings.tcl
 }
@@ -91,6 +92,105 @@ set sram_cells [get_cells -filter "ref_name =~ fakeram*" *]
 unset_clock_uncertainty -hold [get_pins -of_objects $sram_cells -filter "name == clk"]
 set before "[slack_figures]; [electrical_figures]"
 puts "eco: before (extracted): $before"
+
+# Early port registers on the extracted tree, for a level whose eco settings
+# set eco_port_skew_goal. The tree stage balances the registers with
+# placement estimates of the clock wires, and the route can leave some of
+# them well ahead of their clock's other port registers: in run 61 the
+# dispatch's reorder registers on the ungated branch came 40 ps ahead of
+# the mean at SS in sign-off (9 ps with the tree stage's estimates), against
+# the project's 30 ps of port skew, and the slot bypass into one of them
+# missed setup by 2.0 ps. Each leaf net's port registers that are more than
+# eco_port_skew_goal ahead of the mean of their clock's port registers get a
+# buffer of eco_port_skew_buffer at their centre, and a second or third
+# while they stay that early; a buffer that takes the net's latest one more
+# than eco_port_skew_late past the mean comes out again. The
+# new clock nets are routed with the rest in this stage, and the repairs
+# below see the new arrivals.
+proc port_skew_figures { clocks } {
+  set lines {}
+  foreach clock $clocks {
+    set pins [port_register_pins $clock]
+    set mean [pins_mean $pins]
+    set offsets [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+    lappend lines [format "%s %d port registers %.1f to %+.1f ps from their mean %.1f ps at SS" $clock \
+      [llength $pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+  return [join $lines "; "]
+}
+
+proc delay_early_port_registers_extracted { clocks goal late master } {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set index 0
+  foreach clock $clocks {
+    set port_pins [port_register_pins $clock]
+    set mean [pins_mean $port_pins]
+    set groups [dict create]
+    foreach pin $port_pins {
+      if { [get_property $pin arrival_max_rise] - $mean < -$goal } {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$iterm getNet] getName] $pin
+      }
+    }
+    puts [format "eco: %s mean arrival of %d port registers %.1f ps at SS, %d leaf nets with registers over %.1f ps ahead" \
+      $clock [llength $port_pins] $mean [dict size $groups] $goal]
+    dict for {net_name pins} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $pins] / double($units)}] \
+                         [expr {$sum_y / [llength $pins] / double($units)}]]
+      set offsets [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+      set first [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set stages 0
+      while { $stages < 3 && [tcl::mathfunc::min {*}$offsets] < -$goal } {
+        set count [llength [$block getInsts]]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+          -buffer_name eco_port_skew_$index -net_name eco_port_skew_clock_$index]
+        set mean [pins_mean $port_pins]
+        set trial [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+        # A buffer that would take the latest of them too late comes out
+        # again (remove_buffers on that one instance).
+        if { [tcl::mathfunc::max {*}$trial] > $late } {
+          remove_buffers [list $buffer]
+          if { [llength [$block getInsts]] != $count } {
+            error "eco: removing [get_full_name $buffer] left [expr {[llength [$block getInsts]] - $count}] instances more or less"
+          }
+          set mean [pins_mean $port_pins]
+          set offsets [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+          break
+        }
+        # insert_buffer puts the buffer in the loads' module and appends a
+        # number to its names: the new net is found from a load
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        set offsets $trial
+        incr index
+        incr stages
+      }
+      puts [format "eco: %s %d port registers on %s behind %d buffers, %.1f to %+.1f ps from the mean (were %.1f on average)" \
+        $clock [llength $pins] $net_name $stages [tcl::mathfunc::min {*}$offsets] \
+        [tcl::mathfunc::max {*}$offsets] $first]
+    }
+  }
+  return $index
+}
+
+set port_skew_lines {}
+if { [info exists eco_port_skew_goal] } {
+  set start [clock seconds]
+  lappend port_skew_lines "port skew before: [port_skew_figures $eco_port_skew_clocks] (extracted)"
+  set port_skew_buffers [delay_early_port_registers_extracted $eco_port_skew_clocks \
+    $eco_port_skew_goal $eco_port_skew_late $eco_port_skew_buffer]
+  lappend port_skew_lines "port skew after $port_skew_buffers clock buffers:\
+    [port_skew_figures $eco_port_skew_clocks] (new nets estimated)"
+  puts "eco: [join $port_skew_lines {; }]"
+  step_time "port skew" $start
+}
 
 # repair
 set start [clock seconds]
@@ -199,6 +299,10 @@ write_spef $build_dir/eco_after.spef
 read_extracted $build_dir/eco_after.spef
 set after "[slack_figures]; [electrical_figures]"
 puts "eco: after (extracted): $after"
+if { [info exists eco_port_skew_goal] } {
+  lappend port_skew_lines "port skew after the route: [port_skew_figures $eco_port_skew_clocks] (extracted)"
+  puts "eco: [lindex $port_skew_lines end]"
+}
 step_time "extraction after" $start
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
@@ -232,6 +336,7 @@ write_summary eco [list \
   "before: $before (extracted)" \
   "after: $after (extracted)" \
   {*}$threshold_lines \
+  {*}$port_skew_lines \
   "$changes, $hold_buffers of the added on hold endpoints by hand" \
   "$rerouted nets routed again, $violations router violations" \
   "repair [format %.1f [expr {$repair_seconds / 60.0}]] min, route\

@@ -28,3 +28,24 @@ set cts_cluster_size 12
 # own (tree stage)
 set sparse_clocks {ring_clk}
 set sparse_reach 15
+
+# Branch sinks and early port registers, as in the walker (flow/port_skew.tcl).
+# In run 61 u_reorder1/next_nexthop[11] hung on clknet_3_4_0_clk_regs, a net
+# that drives leaf buffers, and came 40.0 ps ahead of the mean arrival of
+# clk's port registers at SS in sign-off, against the project's 30 ps of port
+# skew (44.8 ps with the tree stage's placement estimates, read again on
+# run 62's tree). The next most early, the gated next-hop arrays of the
+# reorder buffers, stood 18 ps ahead. The ring_clk registers stay as the
+# tree left them (at most 23.3 ps early on run 62's tree): on the same tree
+# the step took ring_clk's mean 6 ps later and left five registers of one
+# leaf 26 ps ahead of it.
+set port_skew_clocks {clk}
+set port_skew_buffer BUFx2_ASAP7_75t_L
+set port_skew_goal 18.0
+set port_skew_late 15.0
+source $flow_dir/port_skew.tcl
+
+proc balance_clock_pins { } {
+  buffer_branch_sinks
+  delay_early_port_registers
+}

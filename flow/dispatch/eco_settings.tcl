@@ -21,3 +21,15 @@ set eco_slew_pick 224
 # (a trial); the owner-override ECO's threshold round had taken its own
 # dispatch from -10.4 to +5.2 ps in the same run.
 set eco_vt_setup_margin 15
+
+# Early port registers after the route (see eco.tcl). In run 61 the reorder
+# buffers' result, done and next-hop registers on the ungated branch came up
+# to 40 ps ahead of the mean arrival of clk's port registers at SS in
+# sign-off, against 30 ps (the tree stage now gives the worst of them, on a
+# branch net, a leaf buffer). Registers still more than 15 ps ahead once
+# routed get a BUFx2 in LVT, as the tree stage gives early port registers.
+# ring_clk is left as the tree stage leaves it (see clock.tcl).
+set eco_port_skew_clocks {clk}
+set eco_port_skew_goal 15.0
+set eco_port_skew_late 15.0
+set eco_port_skew_buffer BUFx2_ASAP7_75t_L
