@@ -537,3 +537,19 @@ Both ends lose to their own trees, and flat timing reads the class at
 +36.3 ps. The dispatch's eco stage therefore ends with a threshold round
 on its routed database, which took the class to +15.4 ps on run 61's
 wires in a trial.
+
+Run 63, a clean build with that round, confirmed it: the dispatch's eco
+stage read -5.4 ps on the class once extracted, +4.6 ps after its repairs
+and route, and +15.7 ps after the threshold round, which moved 12 cells
+to SLVT in place. The dispatch's sign-off in run 64 read +16.4 ps, with the
+worst path now ``wlk_rsp_nexthop[27]`` into ``u_reorder0/result_nexthop[11]``.
+The margin is therefore held by the round's 15 ps goal at the end of the
+dispatch's own flow, not by the budget split. Two builds of one commit on
+one machine now give the same dispatch database stage by stage, but the
+dispatch's placement differed between two machines from the same files
+(runs 61 and 63), so the round's goal stays the margin against that
+spread. The same builds moved
+the register ``u_reorder1/next_nexthop[11]``, which the tree builder had
+hung on a branch net 40 ps ahead of clk's mean arrival at the port
+registers, behind a leaf buffer: the dispatch's port skew went from 40.0 to
+18.1 ps at SS.

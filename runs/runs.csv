@@ -116,3 +116,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 61,gimli_lpm,unattended clean make signoff at ec612bf: SIGNOFF FAIL on levels only (the dispatch),50.9,0.0,9.3,0 gcells,0,732.9,,60-repeatable-build.rst
 61,dispatch_eco,unattended clean make signoff at ec612bf: SIGNOFF PASS (0.59% of instances changed; threshold round from -10.4 to +5.2 ps),6.7,0.0,3.7,0 gcells,0,4646.9,,60-repeatable-build.rst
 61,engine,"own checks in make signoff: scan, four-state, gating, flat timing and idle (10.4%) PASS; targets FAIL on port skew (dispatch clk 40.0 ps at SS, top ring_clk 31.6 and 32.1 ps at TT and FF); flat setup +30.4 ps, hold +4.4 ps; with the ECO setup +7.1 ps, hold +4.0 ps",30.4,0.0,4.4,,,,,60-repeatable-build.rst
+62,dispatch,clean make signoff of b674828 stopped after the tree stages (replaced by f5a51f1); scratch timing on its tree found u_reorder1/next_nexthop[11] on a branch net 44.8 ps early,,,,,,,,62-port-skew.rst
+63,walker,clean build of f5a51f1 from an empty folder (tree stage equal to runs 60 and 61),27.7,0.0,6.6,0 gcells,0,3089.0,52.2,62-port-skew.rst
+63,dispatch,clean build of f5a51f1: tree stage gives the branch register a leaf buffer; eco stage threshold round +4.6 to +15.7 ps; port skew 23.1 ps ahead at most once extracted; sign-off failed only on the stale pending row,16.4,0.0,5.5,0 gcells,0,4637.7,54.2,62-port-skew.rst
+63,gimli_lpm,clean build of f5a51f1 to hand-off views,42.6,0.0,18.9,0 gcells,0,740.5,,62-port-skew.rst
+64,engine,make signoff at 526ef81 on run 63's build (no stage rebuilt): walker dispatch dispatch_eco PASS; top FAIL on mutants only (the command's bench could not start: Text file busy); every own check PASS (flat +30.1/+6.4; with the ECO +9.2/+4.5; targets; idle 10.5%),30.1,0.0,6.4,,,,,62-port-skew.rst
+64,dispatch_eco,make signoff at 526ef81: owner-override ECO on run 63's frozen dispatch; timing round threshold step -0.4 to +5.3 ps; sign-off PASS (0.49% of instances changed),6.6,0.0,4.1,0 gcells,0,4649.2,,62-port-skew.rst
+64,release,release 1.1 marked at commit c119757: signoff run --release PASS at walker dispatch gimli_lpm and dispatch_eco on run 63's databases; every own check PASS (run 64),,,,,,,,62-port-skew.rst
