@@ -40,3 +40,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 11380
+
+# Power, the idle share and the static drop are judged at the corner of the
+# targets (SS, 0.63 V, 100 C).
+[power]
+corner = "SS"

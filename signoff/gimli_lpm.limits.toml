@@ -58,3 +58,8 @@ min = 4000
 [[goal]]
 figure = "bench_uniform3_backpressure_ppm"
 max = 9999
+
+# Power, the idle share and the static drop are judged at the corner of the
+# targets (SS, 0.63 V, 100 C).
+[power]
+corner = "SS"

@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 14950
+
+# Power, the idle share and the static drop are judged at the corner of the
+# targets (SS, 0.63 V, 100 C).
+[power]
+corner = "SS"
