@@ -3,6 +3,9 @@
 // word when the station is free, and handed to the core by a four-phase
 // request and acknowledge. The held word is only loaded while the request is
 // low and the core reports ready, so it never changes while the core may use it.
+// A ring reset keeps a request that the core has not acknowledged, so a write
+// handed over is completed whatever the order of the two resets. The request
+// therefore has no defined value after power-up.
 module ring_station (
   input  logic ring_clk,
   input  logic ring_reset,
@@ -63,7 +66,7 @@ module ring_station (
       out_valid <= 1'b0;
       position <= 4'd0;
       taking <= 1'b0;
-      hold_request <= 1'b0;
+      hold_request <= hold_request && !ack_sync;
     end else begin
       if (!in_valid) begin
         armed <= 1'b1;
