@@ -36,12 +36,20 @@ hash seed and the ring keep running. A ring reset alone drops the frames on
 the ring, and a table write already handed to the core is completed. No port
 accepts a transfer while the logic behind it is in reset.
 
+The request by which a station hands a write to its core is kept through a
+ring reset, so it has no defined value after power-up. Where it comes up high,
+the core writes the word that the station holds, whose content is also
+undefined, once after its reset ends and before the station takes a frame.
+Every table and the seed are undefined after power-up and must be loaded
+anyway.
+
 Pipe ports
 ----------
 
 There are four pipes, ``N`` = 0 to 3. Each has a request port and a response
 port, both valid/ready on ``clk``. A transfer happens on a rising edge of
-``clk`` where valid and ready are both high.
+``clk`` where valid and ready are both high. A pipe may change or withdraw an
+offer that has not been taken.
 
 ======================== ===== ==================================================
 Port                     Dir   Function
@@ -67,7 +75,8 @@ Rules that verification relies on:
   lane after the reset. That takes at most 40 cycles after ``rst_n`` rises.
 * ``pipeN_rsp_valid`` stays high, with nexthop and tag unchanged, until the
   result is taken. ``pipeN_rsp_ready`` may be low for any number of cycles.
-  The pipe then stops taking requests once its 32 reorder slots are used.
+  A request takes its reorder slot when it is accepted, so with
+  ``pipeN_rsp_ready`` held low a pipe takes exactly 32 requests.
 * Without contention, a result is presented 28 cycles after its request was
   accepted, and the limit is 34 cycles, counted from the accepting edge to the
   first edge at which the result's ``pipeN_rsp_valid`` is sampled high. A
@@ -75,8 +84,12 @@ Rules that verification relies on:
   arriving ahead of it and the pipe's earlier results have been taken. Under
   contention a lookup also waits one cycle in its walker's queue for each
   request issued there ahead of it.
-* With four pipes offering one lookup per cycle each, spread evenly over the
-  four owners (see the hash below), every pipe sustains one lookup per cycle.
+* When each of the four pipes offers one lookup per cycle, with the four
+  lookups of each cycle going to four different owners (see the hash below),
+  every pipe sustains one lookup per cycle.
+* With each pipe given lookups at random, 0.75 per cycle on average, with
+  uniformly random destinations, a pipe offers while ``pipeN_req_ready`` is
+  low on under 1% of cycles.
 
 The result is the next hop of the longest prefix, /8 to /31, that covers
 ``dest`` in the tables. Where no prefix longer than /8 covers it, the result is
@@ -102,8 +115,10 @@ the top's output register).
 
 A frame is one unbroken run of ``ring_in_valid`` high, exactly 11 bytes long.
 Frames are separated by at least one cycle with ``ring_in_valid`` low. A run of
-any other length is a malformed frame: stations forward it unchanged from the
-point where they detect it, and it writes nothing.
+any other length is a malformed frame, which writes nothing. Stations forward
+it unchanged from the point where they detect it. Its header is changed as an
+11-byte frame's would be, so it can come back marked taken, and it leaves the
+station free.
 
 ===== ================================================================
 Byte  Contents
@@ -132,12 +147,14 @@ done = 1, not taken = 1       The station was busy or in reset. Send it again.
 done = 0                      The hop count was larger than 5. Nothing was done.
 ============================= ====================================================
 
+A frame has come back when its last byte has left ``ring_out``.
+
 A station takes at most one write at a time and is busy from the frame's last
-byte until the core has written the word and handed the station back, about 40
-``clk`` cycles plus four ``ring_clk`` cycles. Software can send frames to
-different stations back to back. A frame to a busy station comes back not
-taken and is sent again. All writes are whole-word writes, so repeating one
-does no harm.
+byte until the core has written the word and handed the station back, at most
+40 ``clk`` cycles plus four ``ring_clk`` cycles when no core reset intervenes.
+Software can send frames to different stations back to back. A frame to a
+busy station comes back not taken and is sent again. All writes are
+whole-word writes, so repeating one does no harm.
 
 After its ring reset, a station ignores ``ring_in`` bytes until it has seen
 ``valid`` low for one cycle. Bytes that it ignores are not forwarded. So a
@@ -168,7 +185,8 @@ taken and writes nothing. Unused data bits are ignored and should be zero.
 
 The ring scratch register lets software check the ring path after power-up. A
 frame with target 1 leaves ring control with its data bytes replaced by the
-register's value. It has no reset.
+register's value. The register has no reset. Ring control has no core side and
+takes every frame addressed to it, during a core reset too.
 
 First-stride entry, 32 bits, at address ``dest[31:24]``:
 
@@ -228,7 +246,8 @@ The walk at one node:
 
 1. The internal match is the longest *len* from 3 down to 0 whose bit
    ``p = 2^len - 1 + s[3:4-len]`` is set. If there is one, the best result
-   becomes ``result base + popcount(internal[p-1:0])``, a 10-bit index.
+   becomes ``result base + popcount(internal[p-1:0])``, a 10-bit index,
+   wrapping.
 2. The walk goes on to the next level if ``external[s]`` is set, at index
    ``child base + popcount(external[s-1:0])`` (8 bits, wrapping). Otherwise
    the lookup has left the tree. The external bitmap of level 6 is not read.
@@ -254,8 +273,9 @@ A table write and a lookup on one word     The write rides the walk pipeline as 
                                            before the frame entered ``ring_in`` gets the old word,
                                            and one accepted 48 ``clk`` cycles or more after the
                                            frame came back taken at ``ring_out`` gets the new one.
-                                           In between, either. A lookup never sees a mix of two
-                                           values of one word.
+                                           In between, either. Both windows hold with ``clk`` and
+                                           ``ring_clk`` each within 1% of its rated period. A
+                                           lookup never sees a mix of two values of one word.
 Two writes that change one subtree         Each word changes alone, so a lookup can see one written
                                            and not the other. Software keeps a consistent tree by
                                            writing new nodes into free words first and the pointer
@@ -288,6 +308,9 @@ A write handed over and then a core reset  The write is completed after the rese
                                            station takes its next frame.
 A write handed over and then a ring reset  The write is completed. The station takes no frame
                                            until it has.
+A write handed over and then both resets,  The write is completed after the core reset ends,
+in either order and overlapping            whichever of the two resets ends later, and before the
+                                           station takes its next frame.
 ========================================== ==========================================================
 
 Partition ports
