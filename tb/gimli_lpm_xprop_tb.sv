@@ -1,7 +1,10 @@
 // Four-state reset check: every flop and SRAM word starts unknown, the data
 // inputs stay unknown throughout, and after the resets have acted no control
 // output of the engine may be unknown, through the release and for 400 core
-// cycles after it.
+// cycles after it. The ring stations' requests are the exception, since they
+// keep their value through both resets: +held_request=MASK starts them at the
+// given bits (bit 0 dispatch, bits 1 to 4 walkers 0 to 3), and the script runs
+// every mask. Without it they start unknown and the check must fail.
 `timescale 1ns/1ps
 module gimli_lpm_xprop_tb;
 
@@ -68,6 +71,19 @@ module gimli_lpm_xprop_tb;
   // Both resets for 60 core cycles, judged from the 30th, by when the ring
   // reset (four ring edges through its synchronizer, 16 ns) has acted too.
   // They are released apart.
+  // power-up value of the requests, which no reset defines
+  int held_request;
+
+  initial begin
+    if ($value$plusargs("held_request=%d", held_request)) begin
+      dut.u_dispatch.u_ring_station.hold_request = held_request[0];
+      dut.u_walker0.station.hold_request = held_request[1];
+      dut.u_walker1.station.hold_request = held_request[2];
+      dut.u_walker2.station.hold_request = held_request[3];
+      dut.u_walker3.station.hold_request = held_request[4];
+    end
+  end
+
   initial begin
     repeat (30) @(posedge clk);
     checking = 1'b1;
