@@ -7,6 +7,7 @@ import math
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,7 +19,6 @@ WINDOWS = ("workload", "idle")
 COPIES = {"walker": 4, "dispatch": 1, "gimli_lpm": 1}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 IDLE_MAX_PCT = 15.0
-TYPICAL_CORNER = "TT"
 
 failures = 0
 
@@ -44,6 +44,15 @@ def run_power(level, window, folder, defines):
         verdict(False, f"idle_power/{level}", f"sign-off could not be started ({error})")
 
 
+def power_corner(level):
+    """The corner at which the level's limits judge power (the targets' SS, 0.63 V, 100 C)."""
+    path = ROOT / f"signoff/{level}.limits.toml"
+    try:
+        return tomllib.loads(path.read_text())["power"]["corner"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Missing(f"{path} names no power corner ({error})")
+
+
 def standard_cell_power(folder, level, window):
     """(mW of standard cells, window in ns, excluded instances) of one power run."""
     try:
@@ -58,8 +67,8 @@ def standard_cell_power(folder, level, window):
         raise Missing(f"the power check in {folder} says {check.get('status')}: {failed[:1] or check.get('notes')}")
     total = next((item["text"] for item in check["items"] if item.get("name") == "total"), "")
     corner = re.search(r"corner (\S+)$", total)
-    if not corner or corner[1] != TYPICAL_CORNER:
-        raise Missing(f"the power in {folder} is not at the typical corner {TYPICAL_CORNER}: {total!r}")
+    if not corner or corner[1] != power_corner(level):
+        raise Missing(f"the power in {folder} is not at the targets' corner {power_corner(level)}: {total!r}")
     if not any(note.startswith("activity is counted from") for note in check.get("notes", [])):
         raise Missing(f"the power in {folder} is over the whole run, not a window of it")
     figures = report.get("figures", {})
@@ -117,7 +126,7 @@ def main():
         excluded = ", ".join(f"{count} {cell}" for cell, count in sorted(found["idle"][2].items())) or "none"
         print(f"INFO idle_power/{level} idle {power[level]['idle']:.4f} mW over {found['idle'][1]:.0f} ns, "
               f"workload {power[level]['workload']:.4f} mW over {found['workload'][1]:.0f} ns, "
-              f"{100 * power[level]['idle'] / power[level]['workload']:.1f}% (standard cells at {TYPICAL_CORNER}; left out: {excluded})")
+              f"{100 * power[level]['idle'] / power[level]['workload']:.1f}% (standard cells at {power_corner(level)}; left out: {excluded})")
 
     # the engine: the top's own cells, four walkers and dispatch
     if power.keys() != COPIES.keys():
