@@ -299,7 +299,7 @@ bump-sources: gimli_lpm-floorplan
 # three random starts and from all ones as the sign-off gate simulation does.
 ECO_PATCHES := eco/owner_override.patch
 ECO_RTL := build/eco/rtl
-ECO_TESTS ?= workload uniform3 backpressure rewrite idle_gaps idle_load core_reset ring_reset full256 ring hot_subtree
+ECO_TESTS ?= workload uniform3 backpressure rewrite idle_gaps idle_load core_reset ring_reset full256 ring reset_overlap hot_subtree
 ECO_NETLIST ?=
 
 .PHONY: eco-rtl eco-bench dispatch_eco-synth

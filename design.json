@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=full256",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,6 +75,7 @@
       "+test=ring_reset",
       "+test=full256",
       "+test=ring",
+      "+test=reset_overlap",
       "+test=hot_subtree"
     ]
   },

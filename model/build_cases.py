@@ -421,6 +421,42 @@ def case_ring(rng):
     return case
 
 
+def level1_bit(build, slash8):
+    """Bit that clears the external bitmap of the level-1 node of slash8, so
+    its lookups stop at level 1."""
+    hop = model.walker_hop(build.owner[slash8])
+    key = (hop, 1, build.root[slash8] & 0x7F)
+    value = build.image.words[key]
+    internal, external, child_base, result_base = model.unpack_node(value)
+    if not external:
+        raise model.TableError(f"/8 {slash8} has no level-1 children")
+    return Bit(key, value, model.pack_node(internal, 0, child_base, result_base))
+
+
+def case_reset_overlap(rng):
+    """The deep write sits in walker 3, whose frame comes back soonest after
+    the station takes it, so a reset at that point still finds it on its way
+    to the result table."""
+    populated = rng.sample(range(1, 224), 8)
+    routes, scope = table(rng, populated, 64, MIXED)
+    build = model.Build(routes, scope=scope)
+    deep_owner = 3
+    shallow = next(slash8 for slash8 in populated if build.owner[slash8] == 0)
+    first_stride = next(slash8 for slash8 in populated if build.owner[slash8] not in (0, deep_owner))
+    bits = [default_bit(build, first_stride, 0x0613),
+            full_result_word_bit(build, deep_owner, 2, 0x33),
+            level1_bit(build, shallow)]
+    case = Case("reset_overlap", build, bits)
+    keys = keys_for(rng, build, 256)
+    keys += case.sensitive(keys_in(rng, build, {first_stride}, 64), 0, 24)
+    keys += case.sensitive(owner_keys(rng, build, deep_owner, 96), 1, 24)
+    keys += case.sensitive(keys_in(rng, build, {shallow}, 64), 2, 24)
+    case.add_keys(keys)
+    # each word switched once with the core reset first and once with the ring reset first
+    case.add_steps([1, 2, 4, 1, 2, 4])
+    return case
+
+
 # Dense tables for full256. In each walker one /8 has, at every level, a node
 # with all 16 children: one child carries on the same way, one has eight
 # children, and the other fourteen end there, ten with the internal bitmaps
@@ -690,33 +726,40 @@ The table state is a three-bit number. State 0 is the loaded table, and each
 step switches one bit, so one word changes between its two values. The
 state bits of each run are:
 
-============ =====================================================================
-Run          State bits
-============ =====================================================================
-rewrite      0: a next hop rewritten from 5 to 2. 1: a first-stride default.
-             2: a /8 switched to a new copy of its subtree with changed
-             routes, written into free words with the first-stride entry
-             last.
-idle_load    0: a next hop from 5 to 2. 1: a first-stride default.
-core_reset   0: a next hop between 5 and 2. 1: a first-stride default.
-             Steps 1 and 2 are sent during a core reset. Steps 3 to 50 are
-             each followed by a core reset, 0 to 25 cycles and then 27 to
-             90 cycles in steps of 3 after the frame came back taken.
-ring_reset   0: a next hop from 5 to 2. 1: a first-stride default. 2: a result
-             word whose data bytes all read as headers addressing a walker,
-             sent first as the frame cut by a ring reset and as the frame that
-             starts in the first ring cycle after one, both lost.
-ring         0: a next hop from 5 to 2, also sent as malformed frames, with a
-             hop count above 5 and with done set. 1 and 2: two result words
-             of one walker, sent back to back.
-hot_subtree  0: /8 5 moved by the owner override to the walker of root
-             0x85, under a renumbered root. 1: a second /8 moved to the
-             walker whose number is the complement of that one, under its own
-             root. Each move copies the subtree into free words first and
-             rewrites the first-stride entry last. Steps 3 and 4 move both
-             back. No next hop changes, only owners. Its keys are predicted
-             as the ECO makes them, so the frozen design fails this run.
-============ =====================================================================
+============= =====================================================================
+Run           State bits
+============= =====================================================================
+rewrite       0: a next hop rewritten from 5 to 2. 1: a first-stride default.
+              2: a /8 switched to a new copy of its subtree with changed
+              routes, written into free words with the first-stride entry
+              last.
+idle_load     0: a next hop from 5 to 2. 1: a first-stride default.
+core_reset    0: a next hop between 5 and 2. 1: a first-stride default.
+              Steps 1 and 2 are sent during a core reset. Steps 3 to 50 are
+              each followed by a core reset, 0 to 25 cycles and then 27 to
+              90 cycles in steps of 3 after the frame came back taken.
+ring_reset    0: a next hop from 5 to 2. 1: a first-stride default. 2: a result
+              word whose data bytes all read as headers addressing a walker,
+              sent first as the frame cut by a ring reset and as the frame that
+              starts in the first ring cycle after one, both lost.
+ring          0: a next hop from 5 to 2, also sent as malformed frames, with a
+              hop count above 5 and with done set. 1 and 2: two result words
+              of one walker, sent back to back.
+hot_subtree   0: /8 5 moved by the owner override to the walker of root
+              0x85, under a renumbered root. 1: a second /8 moved to the
+              walker whose number is the complement of that one, under its own
+              root. Each move copies the subtree into free words first and
+              rewrites the first-stride entry last. Steps 3 and 4 move both
+              back. No next hop changes, only owners. Its keys are predicted
+              as the ECO makes them, so the frozen design fails this run.
+reset_overlap 0: a first-stride default. 1: a result word of walker 3. 2: the
+              level-1 node of a /8 in walker 0, with its external bitmap
+              cleared. Steps 1 to 3 each come back taken and are followed
+              by a core reset with a ring reset inside it. Steps 4 to 6
+              are followed, as soon as the frame has come back, by a ring
+              reset and then a core reset, which finds the write of step
+              5 still on its way to the result table.
+============= =====================================================================
 
 The full256 run has no state bits. Besides one or two prefixes below every
 /8, each walker holds one /8 whose subtree has a node with all 16 children
@@ -737,6 +780,7 @@ def build_all(folder):
     cases.append(case_core_reset(random.Random(7), cases[0].build.seed))
     cases += [case_ring_reset(random.Random(8)), case_full256(random.Random(9)), case_ring(random.Random(10))]
     cases.append(case_hot_subtree(random.Random(11)))
+    cases.append(case_reset_overlap(random.Random(12)))
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "README.rst").write_text(README)
     summary = []

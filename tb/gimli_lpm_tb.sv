@@ -36,6 +36,9 @@ module gimli_lpm_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int QUEUE_IDLE = 4;
   localparam int BURST_CYCLES = 120;
+  localparam int OVERLAP_RING_LENGTH = 6;
+  localparam int OVERLAP_CORE_LENGTH = 54;
+  localparam int OVERLAP_CORE_TAIL = 20;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // pipe driver modes
@@ -264,6 +267,7 @@ module gimli_lpm_tb;
   int job_not_taken [MAX_JOBS];
   logic job_in_core_reset [MAX_JOBS];
   logic job_read_taken [MAX_JOBS];
+  logic job_returned [MAX_JOBS];
   int job_created;
   int job_count;
   int once_waiting;
@@ -1007,6 +1011,7 @@ module gimli_lpm_tb;
               in_flight[entry] = -1;
             end
           end
+          job_returned[job] = 1'b1;
         end
         if (line_index[slot] == 0) begin
           check_header(job, ring_out_data);
@@ -1070,7 +1075,9 @@ module gimli_lpm_tb;
     end else if (ring_reset_order != ring_reset_served) begin
       if (ring_reset_cut_job == -1 ||
           (send_job >= 0 && send_index == ring_reset_cut_byte &&
-           (ring_reset_cut_job == send_job || ring_reset_cut_job == -2))) begin
+           (ring_reset_cut_job == send_job || ring_reset_cut_job == -2)) ||
+          (ring_reset_cut_job >= 0 && ring_reset_cut_byte == job_length[ring_reset_cut_job] &&
+           job_returned[ring_reset_cut_job])) begin
         ring_rst_n <= 1'b0;
         ring_reset_remaining = ring_reset_length;
         ring_reset_served = ring_reset_order;
@@ -1081,6 +1088,7 @@ module gimli_lpm_tb;
     if (send_job < 0 && start_release) begin
       send_job = ring_reset_release_job;
       send_index = 0;
+      job_returned[send_job] = 1'b0;
       job_state[send_job] = STATE_SENDING;
       job_sends[send_job] = job_sends[send_job] + 1;
     end
@@ -1120,6 +1128,7 @@ module gimli_lpm_tb;
       end
       if (send_job >= 0) begin
         send_index = 0;
+        job_returned[send_job] = 1'b0;
         job_state[send_job] = STATE_SENDING;
         job_sends[send_job] = job_sends[send_job] + 1;
         frames_sent = frames_sent + 1;
@@ -1170,6 +1179,7 @@ module gimli_lpm_tb;
     job_not_taken[job] = 0;
     job_in_core_reset[job] = 1'b0;
     job_read_taken[job] = 1'b0;
+    job_returned[job] = 1'b0;
     if (job_retries(job)) begin
       retry_stations[job_station[job]] = 1'b1;
     end else if (kind != JOB_LOST) begin
@@ -1372,7 +1382,9 @@ module gimli_lpm_tb;
 
   // The ring process pulls ring_rst_n low for 'length' ring cycles, when
   // byte cut_byte of cut_job (-2: of any frame, -1: no frame) goes out, and
-  // starts release_job in the first ring cycle after the reset.
+  // starts release_job in the first ring cycle after the reset. A cut_byte
+  // equal to the frame's length waits until the whole frame is back at
+  // ring_out.
   task automatic post_ring_reset(int length, int cut_job, int cut_byte, int release_job);
     ring_reset_length <= length;
     ring_reset_cut_job <= cut_job;
@@ -1724,6 +1736,119 @@ module gimli_lpm_tb;
     check_bit(0, 1);
     check_bit(1, 1);
     check_bit(2, 2);
+    sweep_all(1024);
+  endtask
+
+  // Level-1 words of a walker ignore address bit 7, so two frames that differ
+  // only there write one word.
+  function automatic logic step_word(logic [87:0] frame_bits);
+    logic [87:0] step_bits;
+    logic [7:0] address_mask;
+    address_mask = frame_bits[83:80] >= 4'd2 && frame_bits[79:72] == 8'd1 ? 8'h7f : 8'hff;
+    for (int line = 0; line < MAX_STEP_FRAMES && step_lines[line] != '1; line++) begin
+      step_bits = step_lines[line][87:0];
+      if (step_bits[83:80] == frame_bits[83:80] && step_bits[79:72] == frame_bits[79:72] &&
+          (step_bits[71:64] & address_mask) == (frame_bits[71:64] & address_mask)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A station takes a frame only once the write that it holds is complete,
+  // so a frame to each station back taken closes every write handed over
+  // before. Each loads a word that no step writes with its own value.
+  task automatic touch_stations;
+    int first;
+    int start;
+    int line;
+    logic [87:0] frame_bits;
+    first = job_created;
+    void'(new_job({8'h00, 8'h00, 8'h00, 64'h0f1e_2d3c_4b5a_6978}, JOB_SCRATCH_WRITE, 11));
+    start = sequence_random(load_count);
+    for (int station = 1; station <= LAST_STATION; station++) begin
+      // any word but the seed
+      line = -1;
+      for (int count = 0; count < load_count && line < 0; count++) begin
+        frame_bits = load_lines[(start + count) % load_count];
+        if (frame_bits[87:80] == 8'(station) && !(station == 1 && frame_bits[79:72] != 8'd0) &&
+            !step_word(frame_bits)) begin
+          line = (start + count) % load_count;
+        end
+      end
+      if (line < 0) begin
+        fail($sformatf("bench: no load frame to station %0d outside the steps", station));
+      end
+      void'(new_job(load_lines[line], JOB_LOAD, 11));
+    end
+    publish_jobs();
+    wait_jobs(first, job_created, 20000, "a frame to each station");
+  endtask
+
+  task automatic check_overlap_step(int step);
+    touch_stations();
+    wait_step_committed(step, 40000);
+    check_bit(flip_bit(step_flip[step]), 3);
+  endtask
+
+  // The core reset starts once the header is back taken, ahead of the
+  // handover, and the ring reset falls inside it as the frame's last byte
+  // leaves ring_out.
+  task automatic overlap_core_first(int step);
+    int job;
+    longint core_start;
+    longint ring_start;
+    apply_step(step);
+    job = job_created - 1;
+    wait_step_taken(step, 40000);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_start = cycle;
+    post_ring_reset(OVERLAP_RING_LENGTH, job, job_length[job], -1);
+    while (ring_rst_n === 1'b1) begin
+      @(posedge clk);
+    end
+    ring_start = cycle;
+    wait_ring_reset_done();
+    wait_cycles(OVERLAP_CORE_TAIL);
+    rst_n <= 1'b1;
+    $display("INFO step %0d back taken at cycle %0d, core reset from %0d for %0d cycles, ring reset from %0d",
+             step, step_taken_cycle[step], core_start, cycle - core_start, ring_start);
+    check_overlap_step(step);
+  endtask
+
+  // The ring reset falls as the frame's last byte leaves ring_out and the
+  // core reset in the next core cycle, while a write to walker 3's result
+  // table is still on its way down the walk pipeline.
+  task automatic overlap_ring_first(int step);
+    int job;
+    longint ring_start;
+    apply_step(step);
+    job = job_created - 1;
+    wait_step_taken(step, 40000);
+    post_ring_reset(OVERLAP_RING_LENGTH, job, job_length[job], -1);
+    while (ring_rst_n === 1'b1) begin
+      @(posedge clk);
+    end
+    ring_start = cycle;
+    rst_n <= 1'b0;
+    wait_cycles(OVERLAP_CORE_LENGTH);
+    rst_n <= 1'b1;
+    wait_ring_reset_done();
+    $display("INFO step %0d back taken at cycle %0d, ring reset and core reset from %0d, core reset for %0d cycles",
+             step, step_taken_cycle[step], ring_start, OVERLAP_CORE_LENGTH);
+    check_overlap_step(step);
+  endtask
+
+  task automatic run_reset_overlap;
+    load_tables();
+    for (int step = 1; step <= step_count / 2; step++) begin
+      overlap_core_first(step);
+    end
+    sweep_all(1024);
+    for (int step = step_count / 2 + 1; step <= step_count; step++) begin
+      overlap_ring_first(step);
+    end
     sweep_all(1024);
   endtask
 
@@ -2178,6 +2303,7 @@ module gimli_lpm_tb;
       "ring_reset": limit = 60000;
       "full256": limit = 250000;
       "ring": limit = 50000;
+      "reset_overlap": limit = 40000;
       "hot_subtree": limit = 60000;
       default: begin
         limit = 0;
@@ -2202,6 +2328,7 @@ module gimli_lpm_tb;
       "ring_reset": run_ring_reset();
       "full256": run_full256();
       "ring": run_ring();
+      "reset_overlap": run_reset_overlap();
       "hot_subtree": run_hot_subtree();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
