@@ -10,7 +10,7 @@ the tags and the spine payloads (specification, clock gating), and G5 to G11
 in that plan's own review, by a reader who had no part in it. The RTL change
 for run 37's idle power carries their fixes. Bench runs are named by their
 plusargs (``test=...``) and run in every CI landing. The clock gating checker
-runs the same ten runs with ``scripts/gating_check.sh``.
+runs every bench run with ``scripts/gating_check.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,8 @@ runs the same ten runs with ``scripts/gating_check.sh``.
        lane, reorder buffer and request station, checks that each gated
        register changes only at an edge whose own load condition held, and
        that each enable covers its registers' loads. The sign-off bench may
-       not reach inside the design, so ``scripts/gating_check.sh`` runs the
-       ten bench runs with it. ``test=idle_gaps`` now drives junk on dest and
+       not reach inside the design, so ``scripts/gating_check.sh`` runs
+       every bench run with it. ``test=idle_gaps`` now drives junk on dest and
        tag between lookups, so that a load without a valid changes the
        register.
      - Each of the six checks fails once on a broken copy of the RTL

@@ -128,12 +128,12 @@ Table writes
 ------------
 
 Tables are loaded over the ring, an 8-bit daisy chain on its own 250 MHz clock
-that passes a station in the top and in every partition. A station takes the
-frames addressed to it by hop count and hands each write to its core clock
-domain by a four-phase request and acknowledge through two-flop synchronizers.
-The held word (target, address and data) is read by the core only while the
-synchronized request qualifies it, and it never changes while the request is
-high.
+that passes a station in the top and in every partition. A partition's station
+takes the frames addressed to it by hop count and hands each write to its core
+clock domain by a four-phase request and acknowledge through two-flop
+synchronizers. The held word (target, address and data) is read by the core
+only while the synchronized request qualifies it, and it never changes while
+the request is high.
 
 The core raises the acknowledge only after the word is written. In a walker, a
 write takes one issue slot ahead of any lookup: the arbiter inserts a bubble
@@ -147,8 +147,8 @@ A station reports its core as ready only when the core is out of reset, holds
 no write and has seen the request withdrawn. The station takes a frame only
 then, and a frame that finds it busy or its core in reset is passed on marked
 as not taken, for software to send again. The station stays busy from the
-frame's last byte until the core reports ready again, about 40 core cycles
-and four ring cycles.
+frame's last byte until the core reports ready again, at most 40 core cycles
+plus four ring cycles when no core reset intervenes.
 
 Clocks, resets and modes
 ------------------------
@@ -187,8 +187,9 @@ Core reset (``rst_n`` alone)
 
 Ring reset (``ring_rst_n`` alone)
   The frames on the ring are dropped and lookups go on. A write already
-  handed to the core is completed, and its station takes no new frame until
-  the core reports ready. After the reset, a station ignores ring bytes until
+  handed to the core is completed, because the station keeps a request that
+  the core has not acknowledged. The station takes no new frame until the
+  core reports ready. After the reset, a station ignores ring bytes until
   it has seen ``valid`` low for one cycle, so a frame that was cut by the
   reset is never read from its middle, where an address or data byte could
   pass for a header.
@@ -654,7 +655,7 @@ A missing enable term or a register that loads without its own condition
 can go unseen at the ports, when the stale payload happens to equal the new
 one or when its reader has already sampled it. So a checker
 (``tb/gating_checks.sv``) is bound into every lane, reorder buffer and
-request station, and ``scripts/gating_check.sh`` runs all ten bench runs
+request station, and ``scripts/gating_check.sh`` runs all eleven bench runs
 with it. At every falling edge it checks two things for each gate:
 
 * The gate's enable is high whenever a register behind it meets its load
@@ -952,8 +953,8 @@ list and predicts every result. The top-level testbench is written from this
 document and the interface document, loads the tables only over the ring and
 checks every result, the order of each pipe's results, the latency (exactly 28
 cycles where a lookup meets no contention, and never more than 34 without it)
-and each walker's credit count. It has ten runs on the frozen design and one
-more with the owner override:
+and each walker's credit count. It has eleven runs on the frozen design and
+one more with the owner override:
 
 ================= =============================================================
 Run               What it shows
@@ -970,6 +971,10 @@ Run               What it shows
 ``ring_reset``    Ring resets in traffic and inside frames
 ``full256``       256 populated /8s, dense nodes, and a reload in reverse order
 ``ring``          Scratch register, malformed frames, hop overflow, busy station
+``reset_overlap`` Table writes that came back taken, each followed by a core
+                  reset with a ring reset inside it or by a ring reset and then
+                  a core reset, at a first-stride entry, a walker's result word
+                  and a walker's level-1 node
 ``hot_subtree``   With the owner override only: a hot /8 moved to another
                   walker under traffic and back, its owner measured at the
                   ports and lookups counted per owner before and after
@@ -985,12 +990,12 @@ low, so that a register that takes them without a valid changes. The other
 runs hold them.
 
 The partitions are tested where they stand, by the top's bench. Mutants of the
-RTL are drawn and run against the ten runs in every CI landing, and those of
-the patched RTL against all eleven in the ECO's sign-off. Each partition's
+RTL are drawn and run against the eleven runs in every CI landing, and those
+of the patched RTL against all twelve in the ECO's sign-off. Each partition's
 sign-off draws its own mutants, in ``dispatch`` or in walker 0, and runs the
-same ten runs against them.
+same eleven runs against them.
 
-The clock gating checker (clock gating, checks) runs the same ten runs with
+The clock gating checker (clock gating, checks) runs the same eleven runs with
 ``scripts/gating_check.sh``. The sign-off bench may not reach inside the
 design, so the checker is not part of it, and the mutant runs of sign-off do
 not see it. A mutant that only holds an enable high changes power and
@@ -1057,10 +1062,9 @@ Bit 1 of the wake hold stuck at  The hold stops covering the second cycle after
 Write issue term of the gate     A table write into an idle walker waits one
 stuck at 0                       more cycle in the issue register before the
                                  in-flight term opens the gate. The write
-                                 completes one core cycle later, and its
-                                 acknowledge reaches the ring through a
-                                 synchronizer, where the station's busy time is
-                                 only specified as about 40 cycles.
+                                 completes one core cycle later, and the
+                                 station's busy time stays within its bound of
+                                 at most 40 core cycles plus four ring cycles.
 Result payload loaded in every   ``rsp_source``, ``rsp_slot`` and
 cycle                            ``rsp_nexthop`` change while ``rsp_valid`` is
                                  low. The top's response station loads them
