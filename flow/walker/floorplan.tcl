@@ -57,6 +57,21 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 source $power_grid
 
+# Channel mouths. Every net to an SRAM's pins turns into its channel in the
+# 6 um above the SRAM's lower edge, and with cells there at 43% the mouth
+# west of the level 5 SRAM overflowed 34 gcells by a track (run 65). A 20%
+# blockage leaves the mouths nearly empty. The row ends beside the SRAMs
+# stay outside it, since the placer drops rows under a blockage and would
+# then find their end caps off the rows.
+set west [expr {$margin_x}]
+foreach sram $walk_order {
+  set box [$sram getBBox]
+  set bottom [expr {[$box yMin] / 1000.0}]
+  create_blockage -region [list [expr {$west + 1.4}] $bottom [expr {[$box xMin] / 1000.0 - 1.4}] \
+    [expr {$bottom + 6.0}]] -max_density 20
+  set west [expr {[$box xMax] / 1000.0}]
+}
+
 # Pins, west to east: the four sources' requests (source 0 first), wake and
 # credits, then ring, resets, scan and clocks, then the response.
 set request_ports {}
