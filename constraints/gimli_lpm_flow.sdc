@@ -39,6 +39,14 @@ set_clock_uncertainty -setup [expr {28 + 34}] [get_pins u_walker*/clk]
 # breaks setup, stops where setup runs out.
 set_clock_uncertainty -setup [expr {28 + 25}] [get_pins u_dispatch/clk]
 
+# The pipe controls into dispatch (req_valid into a lane and its reorder
+# slot, rsp_ready into the lane's ready) lie further apart still. On run 65
+# the top's final stage read +19.8 ps at SS from pipe1_req_valid into
+# dispatch, flat timing +2.2 ps on that path and -2.1 ps with the ECO'd
+# dispatch, which is 21.9 ps beyond the 25 above; pipe3_rsp_ready read +3.0
+# ps flat with the ECO. The flow times these ports 30 ps later.
+set_input_delay {*}$core_clock -max [expr {425 + 30}] [get_ports {pipe*_req_valid pipe*_rsp_ready}]
+
 # A clock uncertainty set on a pin replaces the clock's own at that pin,
 # hold included, so the two setup figures above left every path captured at
 # a partition's clk pin with no hold uncertainty at all in the flow, where
