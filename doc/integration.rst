@@ -474,7 +474,8 @@ levels' drops add, it is divided as 2.5% for the top's mesh, which carries
 the whole engine from the pads, and 0.5% for each partition behind its own
 supply pins. Over the workload's steady state the engine draws about
 160 mW at TT, or 228 mA per rail (specification, power grid, from run 38),
-an estimate because it contains the SRAMs. The measured drop at each level
+and 157.2 mW at SS, 0.63 V and 100 C, or 250 mA per rail (run 66). Both
+are estimates because they contain the SRAMs. The measured drop at each level
 stands in the README's targets table with the run that measured it.
 
 SRAM power

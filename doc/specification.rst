@@ -796,7 +796,9 @@ to do, the payload gates stop the lane queues, the tags, the next hops and the
 request station's payload when they have nothing to load (clock gating,
 above), and the SRAM enables are low whenever nothing is read or written. Run
 37 measured 16.1% before the gates of the lane queues, the tags and the
-request station, and the estimate with them is 10.4%. Line
+request station, and the estimate with them is 10.4%. The limit stands at
+SS, 0.63 V and 100 C, where run 66 measured the engine at 12.6% (walker
+9.7%, dispatch 18.3%, the top's own cells 22.0%). Line
 cards sit near idle most of the day inside a fixed power budget per slot, which
 is why the gate sits at the root. Leakage counts in standard-cell power, so
 SLVT cells (at most 28% of cells) go only where paths need them.
@@ -817,7 +819,10 @@ bump pads, and 0.5% for each partition, fed over its own supply pins. Over the
 workload's steady state the engine draws about 160 mW at TT and 0.7 V (four
 walkers of 31.9 mW, dispatch 28.0 mW and the top's own 3.8 mW, from the drop
 reruns of run 38), or 228 mA per rail. Spread over the top's 89,160 um2 that
-is 2.6 uA per square micron, and over a walker 3.1.
+is 2.6 uA per square micron, and over a walker 3.1. The limit stands at SS,
+0.63 V and 100 C. There run 66 measured 157.2 mW (walkers of 31.5 mW,
+dispatch 27.1 mW), or 250 mA per rail, and drops of 1.41% at the top, 0.31%
+in a walker and 0.18% in dispatch.
 
 We assume bump pads 16 um wide with each rail's pads 50 um apart in both
 directions, VDD and VSS columns alternating every 25 um and the first pad row

@@ -123,3 +123,11 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 64,engine,make signoff at 526ef81 on run 63's build (no stage rebuilt): walker dispatch dispatch_eco PASS; top FAIL on mutants only (the command's bench could not start: Text file busy); every own check PASS (flat +30.1/+6.4; with the ECO +9.2/+4.5; targets; idle 10.5%),30.1,0.0,6.4,,,,,62-port-skew.rst
 64,dispatch_eco,make signoff at 526ef81: owner-override ECO on run 63's frozen dispatch; timing round threshold step -0.4 to +5.3 ps; sign-off PASS (0.49% of instances changed),6.6,0.0,4.1,0 gcells,0,4649.2,,62-port-skew.rst
 64,release,release 1.1 marked at commit c119757: signoff run --release PASS at walker dispatch gimli_lpm and dispatch_eco on run 63's databases; every own check PASS (run 64),,,,,,,,62-port-skew.rst
+65,walker,clean clone of 4bfa33d: route stage stopped at global route with 34 overflowing gcells at the mouth of the channel west of the level 5 SRAM,13.4,0.0,14.7,34 gcells,,,,65-reset-overlap.rst
+65,walker,trials of the route stage from the floorplan: station fence 9 gcells; channel mouth blockage 0 gcells (+12.3 ps); both 0 gcells (+9.7 ps),12.3,0.0,9.8,0 gcells,,,,65-reset-overlap.rst
+65,walker,built again from the floorplan at 7337f7d (floorplan to route equal to the trial's); sign-off PASS in run 66,21.3,0.0,3.3,0 gcells,0,3074.3,52.1,65-reset-overlap.rst
+65,dispatch,clean clone of 4bfa33d to hand-off views; eco stage +7.1 then threshold round +8.0 ps; sign-off PASS in run 66,9.0,0.0,2.8,0 gcells,0,4630.4,54.1,65-reset-overlap.rst
+65,gimli_lpm,top on run 65's partitions; flat setup +2.2 ps and with the ECO'd dispatch -2.1 ps on pipe1_req_valid into dispatch (replaced by run 66's top),44.8,0.0,23.5,0 gcells,0,,,65-reset-overlap.rst
+65,dispatch_eco,owner-override ECO on run 65's dispatch: timing round threshold step -12.2 to +6.1 ps; sign-off PASS in run 66 (0.25% of instances changed),6.8,0.0,2.2,0 gcells,0,,,65-reset-overlap.rst
+66,gimli_lpm,top built again from its floorplan at 96b4307 (pipe controls into dispatch timed 30 ps later in the flow); sign-off PASS,61.8,0.0,19.2,0 gcells,0,,,65-reset-overlap.rst
+66,engine,sign-off runs and own checks at 96b4307 in run 65's copied folder: walker dispatch gimli_lpm dispatch_eco PASS; flat +30.2/+2.8; with the ECO +17.1/+2.2; targets PASS (drop sum 1.61% at SS); idle at SS 12.6%,30.2,0.0,2.8,,,,,65-reset-overlap.rst
