@@ -138,6 +138,16 @@ The own checks all pass: scan shift at every level, the four-state check
 with the ECO +17.1 / +2.2 ps), targets (0 items fail; port skew at most
 25.0 ps, at the dispatch's ``ring_clk`` at SS) and idle power (below).
 
+Release 1.2
+-----------
+
+``signoff run signoff/LEVEL.toml --release`` at 6ff3c99 (run 66's records
+committed), each with its own output folder in run 66's folder: walker
+PASS (29 checks), dispatch PASS (29), dispatch_eco PASS (30), gimli_lpm
+PASS (30). The idle power runs were moved out of ``build/signoff`` while
+the top's ran, since its levels check reads every run of a partition found
+there. CI passed on 6ff3c99 in 1,127 s with an empty HOME.
+
 Power at SS
 -----------
 

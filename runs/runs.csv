@@ -131,3 +131,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2)
 65,dispatch_eco,owner-override ECO on run 65's dispatch: timing round threshold step -12.2 to +6.1 ps; sign-off PASS in run 66 (0.25% of instances changed),6.8,0.0,2.2,0 gcells,0,,,65-reset-overlap.rst
 66,gimli_lpm,top built again from its floorplan at 96b4307 (pipe controls into dispatch timed 30 ps later in the flow); sign-off PASS,61.8,0.0,19.2,0 gcells,0,,,65-reset-overlap.rst
 66,engine,sign-off runs and own checks at 96b4307 in run 65's copied folder: walker dispatch gimli_lpm dispatch_eco PASS; flat +30.2/+2.8; with the ECO +17.1/+2.2; targets PASS (drop sum 1.61% at SS); idle at SS 12.6%,30.2,0.0,2.8,,,,,65-reset-overlap.rst
+66,release,release 1.2 marked at commit 6ff3c99: signoff run --release PASS at walker dispatch gimli_lpm and dispatch_eco on runs 65 and 66 databases; every own check PASS (run 66),,,,,,,,65-reset-overlap.rst
